@@ -1,0 +1,52 @@
+# scan_converter implementation flow
+
+BUILD := build/scan_converter
+SIGNOFF_CONFIG := signoff/scan_converter.toml
+RTL := $(shell cat rtl/files.f)
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.sdc
+OPENROAD := openroad -no_init -exit
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+export OUT_DIR := $(BUILD)
+
+.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad early clean
+
+all: place
+
+# Synthesis
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: $(RTL) rtl/files.f flow/synth.tcl
+	mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+
+# Floorplan, scan flops, macros and pins
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
+
+# Power grid
+pdn: $(BUILD)/3_pdn.odb
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/3_pdn.log
+
+# Placement and slow-corner timing
+place: $(BUILD)/4_place.odb
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log
+
+# Floorplan and scan targets on the placed database, and the same check on a damaged copy
+check-floorplan: $(BUILD)/4_place.odb
+	CHECK_DB=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The damaged copy must fail, and for the planted reason
+check-floorplan-bad: $(BUILD)/4_place.odb
+	! CHECK_DB=$(BUILD)/4_place.odb CHECK_DAMAGE=tests/cases/floorplan_bad/damage.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1
+	grep -q "clock gate .* in the south strip" $(BUILD)/check_floorplan_bad.log
+
+# Constraints and taps before routing
+early: $(BUILD)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,163 @@
+============================
+Scan converter design review
+============================
+
+The plan was reviewed before any design work by reviewers who had no part in it and who had only the
+requirements and the plan. They worked concrete cases through it and recomputed its budgets, and
+each finding below (DR) is one that they could show with a failing case. The refinements in *Scan
+converter specification* and *Scan converter ports and registers* went through a second review of
+the same kind, whose findings are SR-1 to SR-6.
+
+No test listed here has passed yet. The testbench runs are named as in the testbench, the model
+checks are those of the reference model, and the layout findings are covered by the CI floorplan
+check and a placed run recorded in runs/, whose run is named there once it is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-1
+     - For voxel (0, 100, 100) the first CORDIC gives a range of K x 100 = 164.7, and the second then
+       gives atan(100 / 164.7) = 31.3 degrees for a 45 degree voxel.
+     - high
+     - x enters the second stage scaled by K (``PITCH_XK``, ``ORIGIN_XK``), and K^2 is taken out by
+       ``RANGE_SCALE``.
+     - reference model against a floating-point mapping, then workload and edges
+   * - DR-2
+     - With the lateral angle first, a sample at 40 degrees lateral on the 20 degree plane maps to
+       15.2 degrees, because planes of constant elevation become cones.
+     - medium
+     - The first CORDIC works on (y, z) for elevation, the second on (range, x).
+     - reference model maps the example geometry's sample positions back to their beams and
+       planes, then workload
+   * - DR-3
+     - Tiles 8 beams apart cover -0.5 to 7 and 7.5 to 15, so a voxel at 15.25 misses in both.
+     - medium
+     - One tile per brick, with its origin chosen by the host so that tiles overlap, and s0 from
+       the neighbour store only with the continuation flag.
+     - edges
+   * - DR-4
+     - A brick at x = 0, y = 40a to 48a, z = 100a to 108a spans 5.3 degrees of elevation, so with
+       planes 1 degree apart most of its voxels fall outside its tile.
+     - high
+     - Brick shape set per volume, coverage rule stated, misses sent as 0 and counted.
+       The remaining holes are SR-1.
+     - reference model's miss share, then workload and edges (``MISS_COUNT``)
+   * - DR-5
+     - 512 data beats plus a header, and the wait for the last read of tile N before tile N + 2,
+       give 128 to 135.7 M voxels/s against 122.9 required.
+     - low
+     - None needed. The rate is derived in the specification and holds for a hand-over latency of
+       up to 107 cycles.
+     - workload (``bench_voxel_rate_mvps``), backpressure
+   * - DR-6
+     - At 2440 um one row is 0.63% of the cell area, so 12 rows take revision B from 52.0% to 56.3%.
+     - high
+     - Strip of the fewest whole rows that remove at least 7.0% (12 rows), revision A at about
+       51.4%, revision B at 55.6%.
+     - floorplan check and placed run (runs/), utilization of both routed databases
+   * - DR-7
+     - Ring-node clock gates placed beside their flops at the south edge lie in the strip, which
+       revision B may not move.
+     - medium
+     - No clock gate in the strip or the row above it (below y = 49.14 um at the trial size).
+     - floorplan check and placed run (runs/), strip sign-off with frozen clock gates
+   * - DR-8
+     - After penalty 40 is written and a volume has run, ``rst_core_n`` alone returns the core to 16
+       while a ring read still gives 40.
+     - high
+     - After either reset the whole set crosses again, and ``beam_tready`` waits for it. SRAM
+       enables take their reset synchronously.
+     - reset_core, reset_ring, volumes
+   * - DR-9
+     - ``rst_core_n`` at beat 300 of tile N leaves tile N - 1's beam 7 in the store, and s0 of the
+       next tile is built from a beam eight beams away. After power-up the store is unknown.
+     - medium
+     - Valid flag on the beam-7 slots, cleared by reset and by an incomplete tile. Beats before the
+       first header are dropped and counted.
+     - reset_core, malformed, four-state simulation
+   * - DR-10
+     - With a status transfer in its last phase and ``rst_core_n`` low for three ring periods, the
+       core leaves reset while it still sees the old acknowledge, and the next transfer counts as done
+       without being captured.
+     - medium
+     - Resets of at least 200 ns (derived from both domains), requests only against a low
+       acknowledge, no reset on held data, ring decoding only after a low cycle of
+       ``ring_in_valid``.
+     - reset_minimum, ring_protocol
+   * - DR-11
+     - Banks from y = 200 to 903 leave a north band of 366,900 um2 for about 299,000 um2 of logic,
+       82% local density.
+     - high
+     - Banks moved down to y = 130 um, pairs abutted back to back, north band about 380 um deep at
+       about 60%.
+     - floorplan check and placed run (runs/)
+   * - DR-12
+     - A 60 um channel with two 20 um halos leaves 5 rows (13,300 um2) for 10,000 to 13,200 um2 of
+       channel logic.
+     - medium
+     - 80 um channels with 5 um halos on the pin edges (18 rows), shared tie cells.
+     - floorplan check and placed run (runs/)
+   * - DR-13
+     - Slow-corner SRAM input hold is 1.04 to 1.16 ns, so a clock 0.5 ns early fails hold by
+       0.21 ns (slow) and 0.10 ns (fast).
+     - medium
+     - SRAM clocks at least 0.9 ns (slow) and 0.35 ns (fast) early, or a delay cell on each of about
+       580 SRAM inputs. The read path keeps about 1.2 ns.
+     - floorplan check and placed run (runs/), hold at both corners after the clock tree
+   * - DR-14
+     - Metal5 straps over the tables and the store take the only signal layer over those macros.
+     - low
+     - TopMetal1 straps over the SRAMs' Metal4 bars with via stacks, no Metal5 straps.
+     - floorplan check and placed run (runs/), grid and IR checks
+   * - SR-1
+     - A brick at y = 100 to 107, z = 20 to 27 voxels spans 10.6 to 15.1 degrees of elevation, so
+       with planes 1 degree apart most of its voxels lie outside its tile's two planes and are sent
+       as 0.
+     - high
+     - Open in this revision. The coverage rule is stated, misses are counted and sent as 0, and the
+       reference model reports the miss share for the example geometry. The proposed fix is the
+       x-run walk, in which each tile walks only the runs along x at constant y and z inside its
+       footprint, agreed with the renderer.
+     - reference model's miss share, then workload and edges (``MISS_COUNT``)
+   * - SR-2
+     - ``rst_ring_n`` in mid-volume clears ``config_loaded``, and if the beam port waited for the
+       volume to restart it would hang.
+     - high
+     - ``beam_tready`` waits only until the set is held again in ``clk_core``, and the running
+       volume finishes with its old set.
+     - reset_ring
+   * - SR-3
+     - A table write accepted on the ring while the core resets is lost, or a write during the reset
+       is reported as done.
+     - medium
+     - ``TABLE_DATA`` writes are refused while the core is in reset or a table word is still held.
+       An accepted word is held in ``clk_ring`` and sent again after a core reset until
+       acknowledged. The status byte shows accepted or refused.
+     - reset_core, ring_protocol
+   * - SR-4
+     - "Applied between volumes" has no single instant, since the fill side works on tile N + 1
+       while the read side walks tile N, so the two sides could use different sets.
+     - medium
+     - The fill side applies at the volume_start header, the read side at that tile's walk start,
+       and no register word is taken in between.
+     - volumes
+   * - SR-5
+     - When ``rst_ring_n`` is released in mid-packet, the node takes a data byte for a header and executes
+       or forwards a corrupt packet.
+     - medium
+     - Nothing is forwarded or decoded until ``ring_in_valid`` has been low for a cycle, and a packet
+       cut short is executed by no node.
+     - reset_ring, ring_protocol, reset_minimum
+   * - SR-6
+     - A header before the 512th data beat leaves the brick of the incomplete tile undefined, and the
+       renderer's brick count slips.
+     - medium
+     - The incomplete tile still gives 512 zero voxels with the usual ``voxel_tlast`` and
+       ``voxel_tuser``, counted in ``INCOMPLETE_TILE_COUNT``.
+     - malformed

@@ -1,0 +1,565 @@
+==============================
+Scan converter specification
+==============================
+
+The scan converter turns the echo data of a swept 4D probe into a Cartesian volume for the volume
+renderer of the SoC. The DMA streams acquired beams into it, a line interpolator doubles the lateral
+beam density with an edge-directed synthetic beam between every two acquired ones, and for every
+output voxel a geometry unit finds the range, beam and plane that it came from. A trilinear
+interpolator then reads the eight neighbours and sends one 8-bit voxel per cycle. The block is built
+flat in IHP SG13G2, runs at 136.02 MHz on ``clk_core`` with a register ring on its own 25 MHz
+``clk_ring``, and has about 32,000 standard cells and 11 SRAMs.
+
+What is seen at the ports and in the registers, including all arithmetic, is given in *Scan
+converter ports and registers*. This document explains the design behind it and derives its sizes.
+
+Data flow
+=========
+
+The output volume is cut into bricks of 512 voxels, and the DMA sends one tile for each brick. A
+tile holds 8 adjacent acquired beams in 2 adjacent elevation planes, 128 samples each, as one header
+beat and 512 data beats of four samples. The host picks every tile's origin so that its brick lies
+inside it, which means that neighbouring tiles overlap in the acquired data wherever the geometry
+needs it. The brick shape is set per volume (BX x BY x BZ, powers of two with a product of 512, for
+example 8 x 8 x 8 or 32 x 16 x 1).
+
+The line interpolator makes a synthetic beam between every two neighbouring acquired beams, so each
+plane of a tile becomes 16 output beams (s0 r0 s1 r1 ... s7 r7). Real and synthetic beams are
+written into the beam buffer, which holds two tiles. While tile N + 1 fills one half, the geometry
+unit walks the 512 voxels of tile N's brick in the other half. It maps each voxel to a tile-local
+output beam, plane and sample with 8-bit weights, and the trilinear interpolator reads the eight
+neighbours and sends the voxel.
+
+A voxel whose neighbours are not all inside its tile is a miss. It is sent as 0 and counted in
+``MISS_COUNT``. The exact coverage rule is in *Scan converter ports and registers*, section
+"Coverage rule", and its consequences are discussed under `Coverage`_ below.
+
+Throughput
+----------
+
+The renderer needs 160^3 x 30 = 122.9 M voxels/s. A tile period is at least 512 data beats plus
+the header, so one voxel per cycle gives at most
+
+    136.02 MHz x 512 / 513 = 135.75 M voxels/s.
+
+The hand-over between the two buffer halves costs more. Tile N + 2 reuses the half of tile N, so
+its header can open only after the last bank read of tile N. Let Λ be the number of cycles from data
+beat 511 of a tile to the last bank read of that tile, less the 512 cycles of its walk. Λ covers the
+four flush advances of the lanes, the lane pipeline, the write staging, the start of the walk and
+the geometry pipeline up to the bank read. If the header of tile N opens in cycle h, its last bank
+read is in cycle h + 1024 + Λ, so two tile periods take max(1026, 1025 + Λ) cycles and
+
+    P = max(513, 512.5 + Λ / 2) cycles per tile.
+
+The two CORDIC stages alone take 32 cycles at one iteration per stage, so we expect Λ between 40 and
+60 cycles. That gives P = 532.5 to 542.5 cycles, or 130.8 to 128.4 M voxels/s. The goal of
+123.0 M voxels/s allows P up to 566 cycles, so Λ may grow to 107 cycles before the rate falls
+short. A tile with volume_start also waits until the geometry pipeline is empty before its walk
+starts, because the new settings would change voxels still in flight. That costs one pipeline length
+once per volume, which is negligible at 8,000 tiles per volume. The testbench measures the rate in its workload run and prints it as
+``FIGURE voxel_rate_mvps``.
+
+With ``LANES`` = 2 a beat takes two cycles, a tile period is at least 1025 cycles, and the rate
+falls to 136.02 x 512 / 1025 = 67.9 M voxels/s, below the requirement. Four lanes are therefore
+built, and synthesis reports both sizes. A table write while the walker runs steals one cycle, which
+matters only while the tables are loaded.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 38 14
+
+   * - Unit
+     - Modules
+     - Job
+     - Cells (estimate)
+   * - Beam input
+     - ``beam_input``
+     - AXI4-Stream slave, input buffer, framing, tile sequencing, ``beam_tready``
+     - 600
+   * - Line interpolator
+     - ``line_interpolator``, ``interpolation_lane`` x LANES, ``direction_select``
+     - edge-directed interpolation, neighbour store control
+     - 12,000
+   * - Neighbour store
+     - ``sram_1p_64x64``
+     - beams 3 and 7 of both planes
+     - macro
+   * - Beam buffer
+     - ``beam_buffer``, ``bank_pair`` x 4, ``sram_2p_256x32`` x 8
+     - write staging, bank control, read capture, word select, axial interpolation
+     - 5,500
+   * - Geometry unit
+     - ``geometry_unit``, ``cordic_vectoring`` x 2, ``angle_table`` x 2
+     - voxel walk, inverse mapping, table lookup, tile-local coordinates
+     - 9,000
+   * - Trilinear interpolator
+     - ``trilinear_interpolator``
+     - lateral and elevation interpolation, output FIFO, voxel port
+     - 2,700
+   * - Control
+     - ``register_ring``, ``ring_bridge``, ``core_config``
+     - ring node, registers, crossings, pending and applied settings, counters
+     - 2,200
+   * - Wrappers
+     - ``sram_2p_256x32``, ``sram_1p_256x32``, ``sram_1p_64x64``, ``clock_gate``,
+       ``synchronizer``, ``reset_synchronizer``
+     - one kit cell or macro behind one interface each
+     -
+
+The SRAMs are eight two-port 256 x 32 banks (RM_IHPSG13_2P_256x32_c2_bm_bist), two single-port
+256 x 32 angle tables (RM_IHPSG13_1P_256x32_c2_bm_bist) and one single-port 64 x 64 neighbour store
+(RM_IHPSG13_1P_64x64_c2_bm_bist). Their wrappers tie the byte masks high, the BIST inputs low and
+A_DLY and B_DLY high through shared tie cells.
+
+Line interpolator
+=================
+
+Each lane builds the synthetic beam between its acquired beam and the one on its left. Lanes 1 to 3
+take both neighbours from the beat, and lane 0 takes its left neighbour from the neighbour store.
+For every output sample the sign of the local gradient picks three candidate directions out of
+five. Each candidate pairs L[c + d] with R[c - d] and is scored by the sum of absolute differences
+over five axial taps. A penalty is added when a candidate leaves the direction chosen for the
+previous sample, which keeps the direction from flickering in speckle. The winner's rounded average
+is the synthetic sample. The exact arithmetic is in *Scan converter ports and registers*, section
+"Line interpolator".
+
+A lane advances once per accepted data beat. Output sample c needs input samples up to c + 4 (two
+taps plus two of direction), so it comes out four advances after sample c went in, and at the end
+of a beam the missing samples are replaced by the end sample. After data beat 511 of a tile, each
+lane advances four more times on its own so that the tail of the tile is written even when no tile
+follows. A beat of the next tile that arrives meanwhile serves as one of those advances.
+
+Direction recurrence
+--------------------
+
+Everything in a lane is pipelined except the direction recurrence, because dir(c) depends on
+dir(c - 1) and a new sample comes every cycle. The path runs from the registered candidate costs
+(``cost_q`` in ``direction_select``, three 12-bit costs before the penalty), through the penalty
+term selected by dir(c - 1), the three-way minimum and the tie-break, to the registered direction
+(``direction_q``). The requirement gives it four fifths of the period:
+
+    0.8 x 7.352 ns = 5.882 ns.
+
+The constraints state this as a ``set_max_delay`` of 5.882 ns between those registers, so sign-off
+times it at every corner. Pipelining cannot shorten it, so if it fails, the logic between the
+registers is restructured (for example, both penalized and plain costs are registered and dir(c - 1)
+only selects between them).
+
+Neighbour store
+---------------
+
+Lane 0 needs beam 3 of the same plane in group 1 and beam 7 of the previous tile in group 0. The
+store keeps four slots of 128 samples:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Slot
+     - Content
+     - Written in / read in
+   * - 0
+     - plane 0, beam 3
+     - group 0 of plane 0 / group 1 of plane 0, same tile
+   * - 1
+     - plane 1, beam 3
+     - group 0 of plane 1 / group 1 of plane 1, same tile
+   * - 2
+     - plane 0, beam 7
+     - group 1 of plane 0 / group 0 of plane 0, next tile
+   * - 3
+     - plane 1, beam 7
+     - group 1 of plane 1 / group 0 of plane 1, next tile
+
+Four slots of 128 8-bit samples are 4,096 bits, so a 64-bit word holds 8 samples (sample 8w + m in
+bits 8m + 7 to 8m) and 16 words make a slot. The address is {slot[1:0], word[3:0]}, which is exactly
+the 64 words of the macro. Every 8 advances the store takes one write (the 8 samples just collected)
+and one read (the next 8 samples of lane 0's left neighbour, fetched ahead), so the single port is
+busy 2 cycles in 8. The two use fixed, different cycles of the 8, and no slot is read in the cycle it
+is written. Slot 2 is read in group 0 well before group 1 of the same tile overwrites it. A valid
+flag covers slots 2 and 3.
+
+Beam buffer
+===========
+
+The buffer holds two tiles of output beams. One tile is 2 planes x 16 output beams x 128 samples =
+4,096 bytes, or 1,024 words of 32 bits, so two tiles fill eight 256-word banks. A word holds four
+consecutive samples of one output beam (sample 4w + m in bits 8m + 7 to 8m, w = 0 to 31). Output
+beam ob of a plane is stored in these banks and addresses.
+
+::
+
+    bank    = {ob[0], plane, w[0]}                       (0 to 7)
+    address = {half, ob[3:1], w[4:1]}                    (1 + 3 + 4 = 8 bits)
+
+Real beams are the odd output beams and synthetic beams the even ones, so in each plane the lanes
+write two banks at a time. All lanes finish a word in the same cycle, every four advances, and the
+write staging writes the four real words into one bank and the four synthetic words into another
+over the next four cycles. The next word goes to the other word parity, so each bank takes at most
+one write per cycle through port A. This carries 8 bytes per cycle, twice the acquired rate. Port B
+only reads.
+
+The two banks with the same beam parity and plane form a ``bank_pair`` (p = {beam parity, plane}).
+For a voxel at output beams b and b + 1, one beam of each parity is needed in each plane, so every
+pair serves exactly one of the four (beam, plane) combinations. Samples r and r + 1 lie in words
+r >> 2 and (r + 1) >> 2, which are either one word or two neighbouring words of different parity.
+So each pair reads both of its banks every cycle, at address {half, ob[3:1], ((w + 1) >> 1)[3:0]}
+in the even bank and {half, ob[3:1], w >> 1} in the odd bank with w = r >> 2, and selects the two
+samples. The pair then does the axial interpolation in its channel, and only four 10-bit values
+travel on to the trilinear interpolator, while the 256 bits of read data stay in the channels.
+
+Hand-over
+---------
+
+The reader starts tile N once its last word is written. The writer starts tile N + 2, which reuses
+tile N's half, only after the last read of tile N. Ports A and B therefore never meet on one address.
+An incomplete tile is not read for data, and its remaining writes land in its own half.
+
+SRAM timing
+-----------
+
+The banks take 5.33 ns from clock to read data at the slow corner with the real clock slew and
+load, or 5.60 ns with the 5% derate. Against the 7.352 ns period less 0.20 ns of uncertainty this
+leaves 1.55 ns, and after the capture flop's setup and local clock skew about 1.2 ns for the wire.
+Every SRAM output is therefore registered by a flop beside its pins with no logic in between, and
+every SRAM input comes from a flop. Input hold is 1.04 to 1.16 ns at the slow corner and about
+0.4 ns at the fast corner. Either the SRAM clock pins arrive at least 0.9 ns (slow) and 0.35 ns
+(fast) ahead of the flops that drive them, or each input gets a delay cell, about 580 in all (eight
+banks of about 53 inputs, two tables of 43 and the store with 73). The early clock also adds to the
+read budget. Static timing at both corners decides. These figures come from the kit's Liberty
+models before layout and are estimates.
+
+Geometry unit
+=============
+
+A walker counts the voxels of the brick and steps the Cartesian position by the voxel pitch. The
+probe sweeps its elevation planes about the lateral (x) axis, so the elevation angle is the angle in
+the y-z plane. The first vectoring CORDIC therefore works on (y, z) and gives the elevation angle and
+the range in the y-z plane, and the second works on that range and x and gives the lateral angle and
+the slant range. Computing the lateral angle first would make surfaces of constant elevation into
+cones.
+
+A vectoring CORDIC scales its magnitude by its gain K = 1.6468. The first stage's range enters the
+second stage scaled by K, so x must be scaled by K as well, or a voxel at 45 degrees would come out
+at 31.3 degrees. The walker therefore steps x by K times the pitch (``PITCH_XK``), the origin is
+written as K times x (``ORIGIN_XK``), and ``RANGE_SCALE`` holds 2^18 / K^2 to take out the gain that
+both stages put on the slant range. The upper 8 bits of each angle address its angle table, whose
+word holds the fractional beam or plane index and the slope to the next entry, and the lower 8 bits
+interpolate. Subtracting the tile origins gives the tile-local coordinates.
+
+The unit issues one voxel per cycle. The CORDICs, the range multiply, the table lookup and the
+subtraction are pipelined, and each pipeline section has its own clock gate. The tables are written
+only from the ring. A table write while the walker runs takes one cycle in which the walker issues
+nothing, so the table's single port never sees a write and a lookup together.
+
+Trilinear interpolator
+======================
+
+Two lateral interpolations and one in elevation turn the four axial values into the voxel. The output
+FIFO has 64 entries, and the walker issues a voxel only against a free entry. It frees an entry for
+every voxel that leaves the FIFO. The FIFO must hold at least the round trip from the walker's issue
+to the FIFO, about 50 cycles, so that ``voxel_tready`` never stalls the pipeline and a ready renderer
+gets one voxel per cycle.
+
+Coverage
+========
+
+The footprint of a tile is fixed (output beams 1 to 15, or 0 to 15 with continuation, its two planes
+and samples 0 to 127), and a brick of 512 voxels must fit inside it. Laterally and axially the host
+can always place the tile so that this holds. In elevation a tile spans only one plane spacing, and
+a brick spans an angle that grows as it comes nearer to the probe. For example, with the y and z
+axes in voxels, a brick at y = 100 to 107 and z = 20 to 27 spans 10.6 to 15.1 degrees of elevation,
+so with planes 1 degree apart most of its voxels lie outside its tile's two planes and are sent as
+0. Flat bricks (BZ = 2) reduce the effect but do not remove it near the apex.
+
+This revision keeps the rule, sends every miss as 0 and counts it. The reference model reports the
+miss share for the example geometry. We propose the x-run walk as the fix for a later revision. Each
+tile walks only the runs along x at constant y and z that lie inside its footprint, so that the
+bricks become sets of runs that the renderer and the host agree on. That changes the voxel port's
+framing and needs the renderer's agreement, so it is not built now.
+
+Example geometry
+----------------
+
+The example geometry is that of *Reference model*, section "Example scan geometry". The probe is
+a swept sector with 128 beams over 38 degrees either side of the central beam, spaced evenly in
+sin(theta), and 48 planes swept 30 degrees either side about the x axis, crowding towards the ends
+of the sweep. The volume is 160 x 160 x 160 voxels at a pitch of one sample on every axis, centred
+520 samples from the apex on the central beam. The host planner of the reference model picks each
+tile's origin to cover the most voxels of its brick, and over the whole volume it finds these miss
+shares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``BRICK_SHAPE``
+     - Brick
+     - ``VOLUME_BRICKS``
+     - Misses
+   * - 0x45
+     - 32 x 16 x 1
+     - 5 x 10 x 160
+     - 3.6%
+   * - 0x44
+     - 16 x 16 x 2
+     - 10 x 10 x 80
+     - 4.3%
+   * - 0x33
+     - 8 x 8 x 8
+     - 20 x 20 x 20
+     - 15.7%
+
+The example therefore uses 32 x 16 x 1 bricks. Thin bricks keep the share low near the central
+plane, and it grows towards the ends of the sweep, where the planes crowd and a brick straddles
+more of them.
+
+Control ring
+============
+
+The ring node decodes packets addressed to its id and forwards every byte with a latency of two
+``clk_ring`` cycles. It holds the registers on ``clk_ring``. The bridge sends register and table
+words into the core over a four-phase request and acknowledge channel with held data, one word per
+transfer, and the core's counters come back one at a time over a second channel of the same kind.
+A sender raises a request only while it sees the acknowledge low, the held data registers take no
+reset, and every crossing signal goes through a two-flop ``synchronizer``. On the core side,
+``core_config`` keeps a pending copy of the settings and the fill-side and read-side applied copies,
+and it sets ``config_loaded`` once a whole set has arrived in order. The rules for when settings take
+effect are in *Scan converter ports and registers*, section "Configuration crossing".
+
+The settings change only between volumes, and two parts of the core use them at different times.
+The fill side interpolates tile N + 1 while the read side walks tile N. Each side therefore takes the
+pending copy at its own first tile of the new volume, and the core takes no register word from the
+opening of that tile until its walk starts, so that both use the same set.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 7.352 ns (136.02 MHz)
+     - 0.20 ns
+     - 0.05 ns
+   * - ``clk_ring``
+     - 40 ns (25 MHz), asynchronous to ``clk_core``
+     - 1.00 ns
+     - 0.05 ns
+
+``clk_core`` is four times the front end's 34 MHz sample clock, but the block has no port on that
+clock. Timing is signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at the
+fast corner. Paths between the two clocks go only through synchronizers and held data, and are
+constrained to one ``clk_core`` period as a maximum delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - both at 40 ns
+
+Each domain has its own reset (``rst_core_n``, ``rst_ring_n``), asserted asynchronously and released
+through a ``reset_synchronizer``. What each reset does alone, and its minimum length of 200 ns, are
+given and derived in *Scan converter ports and registers*, section "Resets". The SRAM enable flops
+take their reset synchronously so that an asynchronous reset cannot cut an access short, and the
+valid bits that qualify the datapath clear asynchronously.
+
+Clock gating and scan
+=====================
+
+Clock gating is explicit in the RTL through ``clock_gate``, which holds one sg13g2_slgcp_1 with its
+SCE pin on ``scan_en``. There is one gate per interpolation lane (enabled while the lane is busy), one
+per pipeline section of the geometry unit, one for the trilinear interpolator and one per register
+group of the ring node. The SRAMs are gated by their own enables.
+
+Full scan uses 8 chains. Chain 0 holds every ``clk_ring`` flop, and chains 1 to 7 split the
+``clk_core`` flops by location, so that each chain stays in one region of the floorplan. No chain
+mixes clocks, and none ends on the first stage of a synchronizer. The scan ports are declared in the
+RTL with ``scan_out`` tied low, and the flow stitches the chains and connects them.
+
+Floorplan
+=========
+
+The die is an L in a 2:1 bounding box, whose north-east corner (40% of the width by half the height)
+is taken by the volume renderer. The figures below are the trial values. The outline is derived again
+at RTL freeze from the routed standard-cell area, at about 51.4% utilization.
+
+Size
+----
+
+Utilization is the standard-cell area (fill excluded) over the core area less the macro area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 25 20
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 8
+     - 702.83 x 136.97
+     - 770,133
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 2
+     - 416.64 x 118.78
+     - 98,977
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - 784.48 x 64.36
+     - 50,489
+   * - Total
+     -
+     -
+     - 919,599
+
+An L of height h in a 2:1 box has the area 2h^2 - 0.4h^2 = 1.6h^2. We estimate 0.66 mm2 of cells
+after synthesis and scan, and 0.76 mm2 after routing (buffers, clock tree and hold cells). At 52%
+that needs 1.46 mm2 beside the macros, so the core is 2.38 mm2 and h = 1220 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Trial value
+     - Figure
+   * - Bounding box
+     - 2440 x 1220 um
+   * - Notch (north-east)
+     - 976 x 610 um
+   * - Inner corner
+     - (1464, 610)
+   * - L area
+     - 2,381,440 um2
+   * - Area for standard cells
+     - 1,461,841 um2
+   * - Utilization with 0.76 mm2 of cells
+     - 52.0%
+
+At RTL freeze, h = sqrt((919,599 um2 + A / 0.514) / 1.6) with A the routed cell area, and the box is
+2h x h. With A = 0.76 mm2 this gives 2449 x 1224 um.
+
+Placement
+---------
+
+The beam buffer sets the floorplan. Its SRAMs have all their pins on one long edge, on Metal2, and
+block Metal1 to Metal4, so Metal5 (horizontal) is the only signal layer over them. The eight banks
+are therefore turned on their side (R90 and R270), 137 um wide and 703 um tall, in four pairs whose
+pin edges face a vertical channel of 80 um. Neighbouring pairs abut back to back, since their outer
+long edges carry no pins. A pair with its channel is 2 x 136.97 + 80 = 354 um wide, and the four
+pairs take 1416 um of the 1464 um of the west part, from y = 130 um to y = 833 um. The pin edges keep
+a halo of 5 um, which leaves 70 um, or 18 rows, in each channel for the capture flops, the word
+select, the axial interpolation and the tie cells. The channels carry the vertical buses on Metal2
+and Metal4.
+
+Write data enter the channels from the line interpolator above, the voxel coordinates enter from
+below and climb to the read address pins in the middle of the edge, and the four axial results leave
+at the bottom towards the trilinear interpolator at the inner corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Region
+     - Holds
+     - Density
+   * - North band, west part (about 380 um deep)
+     - beam input, line interpolator, neighbour store along the north edge
+     - 299,000 um2 of cells in about 497,000 um2, 60%
+   * - Bank channels
+     - capture, word select, axial interpolation
+     - 10,000 to 13,200 um2 in 49,000 um2 per channel
+   * - Below the banks (y = 49 to 125 um)
+     - ring node, bank read control
+     - ring node 52,000 um2 in 111,000 um2, 47%
+   * - East part
+     - angle tables, geometry unit, trilinear interpolator
+     - 278,000 um2 of cells in about 437,000 um2, 64%
+
+The cell areas use the average of 23.75 um2 per cell of the 0.76 mm2 estimate. The angle tables sit
+in the east part with their pin edges facing each other across the geometry unit, table 0 under the
+notch's south edge and table 1 above the strip. The trilinear interpolator lies under the notch's
+south edge beside the inner corner, next to the voxel pins.
+
+Pins
+----
+
+The beam port, ``clk_core`` and ``rst_core_n`` sit on the west edge, beside the line interpolator.
+The voxel port sits on both notch edges beside the inner corner, facing the renderer. The ring and
+scan pins, ``clk_ring`` and ``rst_ring_n`` sit on the south edge. Pin sides and budgets for the top
+are listed in *Scan converter integration notes*.
+
+Power grid
+==========
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails along the rows and TopMetal1 straps above
+them, which run vertically. The block's supply pins are its TopMetal1 straps, which the top joins
+from TopMetal2 where its straps cross them, so the block draws nothing on TopMetal2. Over the
+SRAMs, the TopMetal1 straps are laid over the macros' Metal4 supply bars with via stacks where they
+overlap. The bars stand upright in the angle tables and the neighbour store, so the straps are
+aligned on them, and they lie across the straps in the rotated banks. There are no Metal5 straps,
+so Metal5 stays free for signals over the macros.
+
+The static drop is at most 3% per rail, 32.4 mV at 1.08 V, measured from the block's TopMetal1 pins.
+Taking 60 mW at 1.08 V (56 mA) as a working figure until the workload run gives the power, a Metal1
+rail (0.44 um wide, 0.307 ohm/um) fed from straps 75.6 um apart drops under 0.1 mV, and a 2.2 um
+TopMetal1 strap (0.0095 ohm/um) fed every 200 um by the top's TopMetal2 drops well under 1 mV. The
+drop is thus set by the via stacks and by the local current of the SRAMs, and the grid script starts
+from a strap pitch of 75.6 um (20 rows). Sign-off measures the static drop with the workload's
+activity, and the pitch is tightened over the SRAMs if needed.
+
+Strip change
+============
+
+The strain-elastography engine to the south grows for the second stepping, so revision B gives up a
+strip along the whole south edge. The strip is the smallest whole number of rows that removes at
+least 7.0% of the area for standard cells. At the trial width one row is 2440 x 3.78 = 9,223 um2,
+which is 0.631% of 1,461,841 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Rows
+     - Removed
+     - Revision B utilization
+   * - 11
+     - 6.94%
+     - short of 7.0%
+   * - 12
+     - 7.57%
+     - 51.4 / (1 - 0.0757) = 55.6% from 51.4%, or 56.3% from 52.0%
+
+The strip is therefore 12 rows (45.36 um) at the trial size, and revision A is sized at about
+51.4% so that revision B stays at or below 56%. The 0.4 points left are about 5,300 um2 for the
+ECO's buffers. No macro and no clock gate may stand in the strip or in the row above it, so the CI
+floorplan check fails on a clock gate below y = 49.14 um, and macros with their halo start above
+y = 70 um.
+
+The change is a script on revision A's routed database. It raises the south die and core edges,
+deletes the strip's rows and grid, legalizes the cells that stood there, moves the south pins up
+with their order and spacing, and reroutes the touched nets. Macros, clock gates, the netlist (apart
+from buffering and sizing) and all other pins stay. At most 20% of the standard-cell instances may
+move, and the script reports the share. To keep that share low, revision A keeps the strip at a
+lower placement density, at the cost of a slightly denser core elsewhere. The change is proved
+equivalent to the frozen netlist and signed off again with the same limits.

@@ -1,0 +1,91 @@
+# Power grid: Metal1 rails and TopMetal1 straps, which are also the block's supply pins
+source [file join [file dirname [info script]] load.tcl]
+set out $::env(OUT_DIR)
+read_db $out/2_floorplan.odb
+
+# Supply nets
+add_global_connection -net VDD -power -pin_pattern {^VDD$}
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -ground -pin_pattern {^VSS$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Core grid
+# Straps come in VDD and VSS pairs 5.62 um apart, the spacing of the SRAMs' supply bars, and repeat every
+# 78.68 um (seven bar periods), so they lie on the bars of the upright macros. The offset puts a pair in
+# every bank channel and in the strip west of the banks. TopMetal2 belongs to the top and Metal5 stays
+# free for signals over the SRAMs.
+define_pdn_grid -name core -voltage_domains Core -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 3.42 -pitch 78.68 -offset 34.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAMs
+# Their VDD!, VDDARRAY! and VSS! bars on Metal4 take via stacks up to the straps wherever the two meet:
+# across the bars of the rotated banks, along them on the tables and the neighbour store.
+define_pdn_grid -name srams -macro -cells $srams -starts_with POWER -grid_over_pg_pins
+add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
+
+pdngen
+
+# L outline
+# The grid was built on the bounding rectangle. Rails, straps and vias in the notch go, the shapes that
+# cross its edges are cut at them, and die, core and rows are made again on the L.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set width [expr {[[$block getDieArea] xMax] / double($micron)}]
+set height [expr {[[$block getDieArea] yMax] / double($micron)}]
+set corner_x 1464.0
+set corner_y 610.0
+set notch_x [expr {round($corner_x * $micron)}]
+set notch_y [expr {round($corner_y * $micron)}]
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box xMax] <= $notch_x || [$box yMax] <= $notch_y} continue
+      if {![$box isVia] && [$box xMin] < $notch_x} {
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] $notch_x [$box yMax] [$box getWireShapeType]
+      } elseif {![$box isVia] && [$box yMin] < $notch_y} {
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $notch_y [$box getWireShapeType]
+      }
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+set outline [list 0 0 $width 0 $width $corner_y $corner_x $corner_y $corner_x $height 0 $height]
+initialize_floorplan -site CoreSite -die_area $outline -core_area $outline
+cut_rows -halo_width_x 5 -halo_width_y 5 -row_min_width 10
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+odb::dbBlockage_create $block $notch_x $notch_y [expr {round($width * $micron)}] [expr {round($height * $micron)}]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $notch_x $notch_y \
+    [expr {round($width * $micron)}] [expr {round($height * $micron)}]
+}
+
+# Supply pins: every TopMetal1 strap of the block
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set term [$block findBTerm $net_name]
+  if {$term eq "NULL"} { set term [odb::dbBTerm_create $net $net_name] }
+  foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+  $term setSigType [$net getSigType]
+  $term setIoType INOUT
+  $term setSpecial
+  set pin [odb::dbBPin_create $term]
+  $pin setPlacementStatus FIRM
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+
+write_db $out/3_pdn.odb

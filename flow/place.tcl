@@ -1,0 +1,105 @@
+# Placement: global and detailed placement with electrical repair, then slow-corner timing in func
+source [file join [file dirname [info script]] load.tcl]
+set out $::env(OUT_DIR)
+set reports $out/reports
+file mkdir $reports
+read_db $out/3_pdn.odb
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Supplies of every cell, the scan flops included
+global_connect
+
+# Global placement
+# The target density sits a little above the core's 52%, so the placer spreads cells evenly between
+# the macros instead of packing them at the channel mouths.
+global_placement -density 0.60 -timing_driven -routability_driven -skip_io
+
+# Clock gate keep-out
+# No clock gate may stand in the south strip (12 rows) that the second revision removes, nor in the row
+# above it, because the gates are frozen then. Gates that the placer put there move up to row 13 and
+# stay fixed while the other cells are legalized.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set strip_top [expr {round(49.14 * $micron)}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set clock_gates [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { set inst } else continue
+}]
+foreach gate $clock_gates {
+  lassign [$gate getLocation] x y
+  if {$y < $strip_top} {
+    $gate setLocation [expr {$x / $site_width * $site_width}] $strip_top
+    $gate setPlacementStatus FIRM
+  }
+}
+
+# Electrical repair: the reset, scan enable and wide fan-outs lost their buffers in the floorplan step
+estimate_parasitics -placement
+repair_design
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+foreach gate $clock_gates { $gate setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# Macros: fixed, inside the die and clear of the notch's blockage, on the manufacturing grid, apart
+set die [$block getDieArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros [lmap inst [$block getInsts] { if {[$inst isBlock]} { set inst } else continue }]
+proc overlap {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED}} { error "macro $name is not fixed" }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "macro $name lies outside the die"
+  }
+  foreach blockage [$block getBlockages] {
+    if {[overlap $box [$blockage getBBox]]} { error "macro $name lies in a placement blockage" }
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} { error "macro $name is off the manufacturing grid" }
+  foreach other $macros {
+    if {$other ne $macro && [overlap $box [$other getBBox]]} { error "macros $name and [$other getName] overlap" }
+  }
+}
+
+# Supplies: every power and ground pin on its net, and each net one connected grid
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    set type [[$term getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    if {[$term getNet] eq "NULL"} { error "supply pin [$inst getName]/[[$term getMTerm] getName] is unconnected" }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/4_place.odb
+
+# Timing at the slow corner, func mode
+# Unconstrained endpoints, unclocked registers, loops and missing port delays stop the stage before any
+# figure is reported. Scan data pins count only once the chains are stitched.
+estimate_parasitics -placement
+set faults 0
+foreach fault [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+  set objects [lsearch -all -inline -not -glob [lrange $fault 1 end] */SCD]
+  if {[llength $fault] > 1 && ![llength $objects]} continue
+  puts [lindex $fault 0]
+  foreach object $objects { puts "  $object" }
+  incr faults
+}
+if {$faults} { error "timing setup is incomplete" }
+report_checks -scenes slow -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 > $reports/place_setup.rpt
+report_checks -scenes slow -path_delay max -format end -group_path_count 30 > $reports/place_endpoints.rpt
+report_checks -scenes slow -path_delay max -through [get_pins {*u_direction_select.direction_q*/D}] -digits 3 > $reports/place_direction.rpt
+report_worst_slack -max > $reports/place_summary.rpt
+report_tns -max >> $reports/place_summary.rpt
+report_design_area >> $reports/place_summary.rpt
+report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators >> $reports/place_summary.rpt
+puts [exec cat $reports/place_summary.rpt]

@@ -1,0 +1,272 @@
+// clk_core side of the crossings between the ring node and the core. Register
+// words from the ring land in a pending copy, and config_loaded rises once a
+// whole set has arrived since the last reset of either domain. The fill side
+// takes the pending copy at a volume_start header and the read side when the
+// walk of that tile starts, and no register word is taken in between, so both
+// work on the same set. Table words go to the geometry unit, and the status
+// counters are sent to the ring one after another without end.
+module core_config
+  import scan_converter_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset_n,
+
+  input  logic        config_request,
+  input  logic [1:0]  config_kind,
+  input  logic [8:0]  config_address,
+  input  logic [31:0] config_data,
+  output logic        config_acknowledge,
+
+  output logic        status_request,
+  output logic [2:0]  status_index,
+  output logic [31:0] status_value,
+  input  logic        status_acknowledge,
+
+  input  logic        ring_alive,
+  output logic        core_alive,
+
+  output logic        config_loaded,
+  input  logic        volume_header,
+  input  logic        walk_start_volume,
+  output logic [7:0]  fill_penalty,
+  output logic [7:0]  fill_threshold,
+  output logic [3:0]  brick_lx,
+  output logic [3:0]  brick_ly,
+  output logic [7:0]  volume_nx,
+  output logic [7:0]  volume_ny,
+  output logic [7:0]  volume_nz,
+  output logic [23:0] origin_xk,
+  output logic [23:0] origin_y,
+  output logic [23:0] origin_z,
+  output logic [15:0] pitch,
+  output logic [15:0] pitch_xk,
+  output logic [17:0] range_scale,
+
+  output logic        table_write_valid,
+  input  logic        table_write_ready,
+  output logic        table_write_select,
+  output logic [7:0]  table_write_entry,
+  output logic [31:0] table_write_data,
+
+  input  logic        tile_accepted,
+  input  logic        brick_done,
+  input  logic        miss,
+  input  logic        framing_error,
+  input  logic        tile_incomplete
+);
+
+  logic request_seen;
+  logic ring_alive_seen;
+  logic status_acknowledge_seen;
+
+  logic [1:0] volumes_open;
+  logic       register_word;
+  logic       table_word;
+  logic       take_register;
+  logic       take_table;
+  logic [3:0] set_next;
+
+  logic [9:1][31:0] pending;
+
+  // synchronizers
+  synchronizer u_sync_request (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .data_in  (config_request),
+    .data_out (request_seen)
+  );
+
+  synchronizer u_sync_ring_alive (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .data_in  (ring_alive),
+    .data_out (ring_alive_seen)
+  );
+
+  synchronizer u_sync_status_acknowledge (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .data_in  (status_acknowledge),
+    .data_out (status_acknowledge_seen)
+  );
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      core_alive <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+    end
+  end
+
+  // Register words wait from a volume_start header until the walk of that
+  // tile starts. Two such tiles can be open at once, one filling and one
+  // waiting for its walk, so we count them.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      volumes_open <= 2'd0;
+    end else if (volume_header && !walk_start_volume) begin
+      volumes_open <= volumes_open + 2'd1;
+    end else if (walk_start_volume && !volume_header && volumes_open != 2'd0) begin
+      volumes_open <= volumes_open - 2'd1;
+    end
+  end
+
+  // incoming word
+  assign register_word = request_seen && !config_acknowledge && config_kind != KIND_TABLE;
+  assign table_word = request_seen && !config_acknowledge && config_kind == KIND_TABLE;
+  assign take_register = register_word && volumes_open == 2'd0 && !volume_header;
+  assign take_table = table_word && !table_write_valid;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      config_acknowledge <= 1'b0;
+    end else if (!request_seen) begin
+      config_acknowledge <= 1'b0;
+    end else if (take_register || (table_write_valid && table_write_ready)) begin
+      config_acknowledge <= 1'b1;
+    end
+  end
+
+  // pending copy
+  for (genvar index = 1; index <= 9; index++) begin : g_pending
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        pending[index] <= config_reset(4'(index));
+      end else if (take_register && config_address[3:0] == 4'(index)) begin
+        pending[index] <= config_data & config_mask(4'(index));
+      end
+    end
+  end
+
+  // Only a set that arrives whole and in order counts. A word that was
+  // already requested when the core went into reset still arrives after it,
+  // and that word alone must not look like a complete set.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      set_next <= 4'd0;
+      config_loaded <= 1'b0;
+    end else if (!ring_alive_seen) begin
+      set_next <= 4'd0;
+      config_loaded <= 1'b0;
+    end else if (take_register) begin
+      if (config_kind == KIND_SET_LAST) begin
+        set_next <= 4'd0;
+        if (set_next == 4'(ADDRESS_SET_LAST) && config_address[3:0] == 4'(ADDRESS_SET_LAST)) begin
+          config_loaded <= 1'b1;
+        end
+      end else if (config_address[3:0] == 4'(ADDRESS_SET_FIRST)) begin
+        set_next <= 4'(ADDRESS_SET_FIRST) + 4'd1;
+      end else if (config_address[3:0] == set_next && set_next != 4'd0) begin
+        set_next <= set_next + 4'd1;
+      end else begin
+        set_next <= 4'd0;
+      end
+    end
+  end
+
+  // fill copy
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      fill_penalty <= RESET_PENALTY[7:0];
+      fill_threshold <= RESET_PENALTY[15:8];
+    end else if (volume_header) begin
+      fill_penalty <= pending[ADDRESS_PENALTY][7:0];
+      fill_threshold <= pending[ADDRESS_PENALTY][15:8];
+    end
+  end
+
+  // read copy
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      brick_lx <= RESET_BRICK_SHAPE[3:0];
+      brick_ly <= RESET_BRICK_SHAPE[7:4];
+      volume_nx <= RESET_VOLUME_BRICKS[7:0];
+      volume_ny <= RESET_VOLUME_BRICKS[15:8];
+      volume_nz <= RESET_VOLUME_BRICKS[23:16];
+      origin_xk <= RESET_ORIGIN_XK[23:0];
+      origin_y <= RESET_ORIGIN_Y[23:0];
+      origin_z <= RESET_ORIGIN_Z[23:0];
+      pitch <= RESET_PITCH[15:0];
+      pitch_xk <= RESET_PITCH_XK[15:0];
+      range_scale <= RESET_RANGE_SCALE[17:0];
+    end else if (walk_start_volume) begin
+      brick_lx <= pending[ADDRESS_BRICK_SHAPE][3:0];
+      brick_ly <= pending[ADDRESS_BRICK_SHAPE][7:4];
+      volume_nx <= pending[ADDRESS_VOLUME_BRICKS][7:0];
+      volume_ny <= pending[ADDRESS_VOLUME_BRICKS][15:8];
+      volume_nz <= pending[ADDRESS_VOLUME_BRICKS][23:16];
+      origin_xk <= pending[ADDRESS_ORIGIN_XK][23:0];
+      origin_y <= pending[ADDRESS_ORIGIN_Y][23:0];
+      origin_z <= pending[ADDRESS_ORIGIN_Z][23:0];
+      pitch <= pending[ADDRESS_PITCH][15:0];
+      pitch_xk <= pending[ADDRESS_PITCH_XK][15:0];
+      range_scale <= pending[ADDRESS_RANGE_SCALE][17:0];
+    end
+  end
+
+  // Table word to the geometry unit. It is acknowledged only after the unit
+  // has taken it, so a core reset cannot lose a word the ring counts as done.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      table_write_valid <= 1'b0;
+    end else if (take_table) begin
+      table_write_valid <= 1'b1;
+    end else if (table_write_ready) begin
+      table_write_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      table_write_select <= 1'b0;
+      table_write_entry <= 8'd0;
+      table_write_data <= 32'd0;
+    end else if (take_table) begin
+      table_write_select <= config_address[8];
+      table_write_entry <= config_address[7:0];
+      table_write_data <= config_data;
+    end
+  end
+
+  // status counters
+  logic [STATUS_COUNTERS-1:0]       events;
+  logic [STATUS_COUNTERS-1:0][31:0] counters;
+
+  assign events = {tile_incomplete, framing_error, miss, brick_done, tile_accepted};
+
+  for (genvar index = 0; index < STATUS_COUNTERS; index++) begin : g_counter
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        counters[index] <= 32'd0;
+      end else if (events[index]) begin
+        counters[index] <= counters[index] + 32'd1;
+      end
+    end
+  end
+
+  // status sender, one counter per handshake
+  logic [2:0] next_index;
+  logic       send;
+
+  assign send = !status_request && !status_acknowledge_seen;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      status_request <= 1'b0;
+      next_index <= 3'd0;
+    end else if (send) begin
+      status_request <= 1'b1;
+      next_index <= next_index == 3'(STATUS_COUNTERS - 1) ? 3'd0 : next_index + 3'd1;
+    end else if (status_acknowledge_seen) begin
+      status_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      status_index <= next_index;
+      status_value <= counters[next_index];
+    end
+  end
+
+endmodule

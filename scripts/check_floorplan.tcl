@@ -1,0 +1,179 @@
+# Holds a placed database to the floorplan and scan targets
+read_db $::env(CHECK_DB)
+if {[info exists ::env(CHECK_DAMAGE)]} { source $::env(CHECK_DAMAGE) }
+
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+proc fail {message} { puts "FAIL $message"; incr ::failures }
+proc um {value} { expr {$value / $::micron} }
+
+# Targets
+set width 2440.0
+set height 1220.0
+set corner_x 1464.0
+set corner_y 610.0
+set halo 5.0
+set macro_floor 70.0
+set strip_top 49.14
+set channel 80.0
+set utilization_limit 0.56
+
+# Outline: the L's bounding box, with the notch closed to placement
+set die [$block getDieArea]
+if {[um [$die xMax]] != $width || [um [$die yMax]] != $height || [$die xMin] != 0 || [$die yMin] != 0} {
+  fail "die is not the $width x $height um box"
+}
+set notch_closed 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[um [$box xMin]] <= $corner_x && [um [$box yMin]] <= $corner_y && [um [$box xMax]] >= $width && [um [$box yMax]] >= $height} {
+    set notch_closed 1
+  }
+}
+if {!$notch_closed} { fail "no placement blockage covers the notch" }
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box xMax]] > $corner_x && [um [$box yMax]] > $corner_y} { fail "row [$row getName] reaches into the notch" }
+}
+proc in_notch {box} {
+  expr {[um [$box xMax]] > $::corner_x && [um [$box yMax]] > $::corner_y}
+}
+
+# Cells, macros and utilization
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+set clock_gates 0
+set flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+    fail "[$inst getName] is not placed"
+    continue
+  }
+  if {[in_notch $box]} { fail "[$inst getName] lies in the notch" }
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  set name [$master getName]
+  if {$name eq "sg13g2_slgcp_1"} {
+    incr clock_gates
+    if {[um [$box yMin]] < $strip_top} { fail "clock gate [$inst getName] at y = [um [$box yMin]] um is in the south strip" }
+  }
+  if {[$master isSequential] && ![string match sg13g2_slgcp* $name]} {
+    incr flops
+    if {![string match sg13g2_sdf* $name]} { lappend plain_flops [$inst getName] }
+  }
+}
+set core_area [expr {$width * $height - ($width - $corner_x) * ($height - $corner_y)}]
+set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $core_area $macro_area]
+if {$utilization > $utilization_limit} { fail "utilization above [expr {100 * $utilization_limit}]%" }
+puts "clock gates $clock_gates, flops $flops"
+
+# Macros: count, orientation, south floor with halo
+set banks {}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  set orient [$macro getOrient]
+  if {[um [$box yMin]] - $halo < $macro_floor} { fail "macro $name with its halo reaches below y = $macro_floor um" }
+  switch -glob [[$macro getMaster] getName] {
+    RM_IHPSG13_2P_256x32* {
+      regexp {g_pair\\?\[(\d)\\?\].*u_bank_(even|odd)} $name -> pair parity
+      set want [expr {$parity eq "even" ? "R90" : "R270"}]
+      if {$orient ne $want} { fail "bank $name is $orient, not $want" }
+      dict set banks $pair $parity $box
+    }
+    RM_IHPSG13_1P_64x64* {
+      if {$orient ne "R0" || [um [$box yMin]] < $corner_y} { fail "neighbour store $name is not upright along the north band" }
+    }
+    RM_IHPSG13_1P_256x32* {
+      set want [expr {[string match *u_table_beam* $name] ? "R0" : "MX"}]
+      if {$orient ne $want || [um [$box xMin]] < $corner_x || [um [$box yMax]] > $corner_y} {
+        fail "angle table $name is not $want in the east arm"
+      }
+    }
+  }
+}
+if {[llength $macros] != 11} { fail "[llength $macros] macros instead of 11" }
+dict for {pair sides} $banks {
+  set gap [expr {[um [[dict get $sides odd] xMin]] - [um [[dict get $sides even] xMax]]}]
+  if {abs($gap - $channel) > 0.5} { fail "channel of bank pair $pair is $gap um" }
+}
+
+# Pins: side and layer
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "TopMetal1"} { fail "supply pin $name on [[$box getTechLayer] getName]" }
+      }
+    }
+    continue
+  }
+  set boxes [concat {*}[lmap pin [$term getBPins] { $pin getBoxes }]]
+  if {![llength $boxes]} { fail "pin $name is not placed"; continue }
+  set box [lindex $boxes 0]
+  set layer [[$box getTechLayer] getName]
+  if {$layer ni {Metal2 Metal3 Metal4 Metal5}} { fail "pin $name on $layer" }
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+  set west [expr {$x < 1.0}]
+  set south [expr {$y < 1.0}]
+  set notch [expr {(abs($x - $corner_x) < 1.0 && $y > $corner_y && $y < $corner_y + 200) || \
+                   (abs($y - $corner_y) < 1.0 && $x > $corner_x && $x < $corner_x + 200)}]
+  switch -glob $name {
+    beam_* - clk_core - rst_core_n { if {!$west} { fail "pin $name is not on the west edge" } }
+    voxel_* { if {!$notch} { fail "pin $name is not on a notch edge beside the inner corner" } }
+    ring_* - clk_ring - rst_ring_n - scan_* - test_mode { if {!$south} { fail "pin $name is not on the south edge" } }
+    default { fail "pin $name has no side" }
+  }
+}
+
+# Power grid layers: TopMetal1 straps and Metal1 rails, via stacks and their fill patches between them,
+# nothing on TopMetal2
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {Metal1 TopMetal1}} { fail "$net_name has a [$box getWireShapeType] on $layer" }
+      if {[in_notch $box]} { fail "$net_name has a shape in the notch" }
+    }
+  }
+}
+foreach via [$block getVias] {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "TopMetal2"} { fail "via [$via getName] reaches TopMetal2" }
+  }
+}
+
+# Scan: every flop a scan flop; once stitched, every scan input driven and eight chains
+if {[llength $plain_flops]} { fail "[llength $plain_flops] flops without scan, such as [lindex $plain_flops 0]" }
+set stitched 0
+foreach inst [$block getInsts] {
+  set data [$inst findITerm SCD]
+  if {$data ne "NULL" && [$data getNet] ne "NULL"} { incr stitched }
+}
+if {$stitched == 0} {
+  puts "scan chains not stitched yet: all $flops flops are scan flops"
+} elseif {$stitched != $flops} {
+  fail "$stitched of $flops scan inputs are connected"
+} else {
+  puts "scan chains stitched: $stitched flops"
+}
+
+if {$failures} {
+  puts "floorplan check: $failures failures"
+  exit 1
+}
+puts "floorplan check: passed"
