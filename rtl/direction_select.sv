@@ -23,7 +23,9 @@ module direction_select #(
   logic [BEAMS-1:0][2:0]    direction_q;
 
   logic [2:0]               previous;
-  logic [2:0][11:0]         charged;
+  logic [3:0][2:0]          outcome;
+  logic [3:0][2:0]          outcome_slot;
+  logic [2:0]               kept;
   logic [2:0]               chosen;
 
   // candidate costs
@@ -42,23 +44,55 @@ module direction_select #(
     first_q <= first;
   end
 
+  // Winner of the three-way minimum, ties to the lower slot
+  function automatic logic [2:0] minimum_slot(input logic [2:0][11:0] charged);
+    logic [2:0] slot;
+    slot[0] = (charged[0] <= charged[1]) && (charged[0] <= charged[2]);
+    slot[1] = !slot[0] && (charged[1] <= charged[2]);
+    slot[2] = !slot[0] && !slot[1];
+    return slot;
+  endfunction
+
+  // Penalty and minimum for each candidate that may continue the previous
+  // direction (none, slot 0, 1 or 2), so that only the match against the
+  // previous direction and a four-way select stay inside the loop.
+  for (genvar m = 0; m < 4; m++) begin : g_outcome
+    logic [2:0][11:0] charged;
+    logic [2:0]       slot;
+
+    assign charged[0] = (m == 1) ? cost_q[0] : penalized_q[0];
+    assign charged[1] = (m == 2) ? cost_q[1] : penalized_q[1];
+    assign charged[2] = (m == 3) ? cost_q[2] : penalized_q[2];
+
+    assign slot = minimum_slot(charged);
+    assign outcome_slot[m] = slot;
+    assign outcome[m] = ({3{slot[0]}} & candidate_q[0])
+                      | ({3{slot[1]}} & candidate_q[1])
+                      | ({3{slot[2]}} & candidate_q[2]);
+  end
+
   // penalty against the previous direction
   assign previous = first_q ? 3'd0 : direction_q[BEAMS-1];
 
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      charged[i] = (candidate_q[i] == previous) ? cost_q[i] : penalized_q[i];
-    end
+  for (genvar i = 0; i < 3; i++) begin : g_kept
+    assign kept[i] = candidate_q[i] == previous;
   end
 
-  // three-way minimum
-  assign winner[0] = (charged[0] <= charged[1]) && (charged[0] <= charged[2]);
-  assign winner[1] = !winner[0] && (charged[1] <= charged[2]);
-  assign winner[2] = !winner[0] && !winner[1];
-
-  assign chosen = ({3{winner[0]}} & candidate_q[0])
-                | ({3{winner[1]}} & candidate_q[1])
-                | ({3{winner[2]}} & candidate_q[2]);
+  always_comb begin
+    if (kept[0]) begin
+      chosen = outcome[1];
+      winner = outcome_slot[1];
+    end else if (kept[1]) begin
+      chosen = outcome[2];
+      winner = outcome_slot[2];
+    end else if (kept[2]) begin
+      chosen = outcome[3];
+      winner = outcome_slot[3];
+    end else begin
+      chosen = outcome[0];
+      winner = outcome_slot[0];
+    end
+  end
 
   // With two beams per lane the samples of the two beams alternate, so the
   // direction of the other beam waits one sample in the second register.

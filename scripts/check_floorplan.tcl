@@ -75,7 +75,7 @@ foreach inst [$block getInsts] {
 set core_area [expr {$width * $height - ($width - $corner_x) * ($height - $corner_y)}]
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 puts [format "utilization %.1f%% (cells %.0f um2, core %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $core_area $macro_area]
-if {$utilization > $utilization_limit} { fail "utilization above [expr {100 * $utilization_limit}]%" }
+if {$utilization > $utilization_limit} { fail [format "utilization above %.0f%%" [expr {100 * $utilization_limit}]] }
 puts "clock gates $clock_gates, flops $flops"
 
 # Macros: count, orientation, south floor with halo
