@@ -9,7 +9,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export OUT_DIR := $(BUILD)
 
-.PHONY: all synth floorplan pdn place check-floorplan check-floorplan-bad early clean
+.PHONY: all synth floorplan pdn place congestion check-floorplan check-floorplan-bad early clean
 
 all: place
 
@@ -21,18 +21,24 @@ $(BUILD)/1_synth.v: $(RTL) rtl/files.f flow/synth.tcl
 
 # Floorplan, scan flops, macros and pins
 floorplan: $(BUILD)/2_floorplan.odb
-$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl $(CONSTRAINTS)
+$(BUILD)/2_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/outline.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
 
 # Power grid
 pdn: $(BUILD)/3_pdn.odb
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl
+$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/outline.tcl
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/3_pdn.log
 
 # Placement and slow-corner timing
 place: $(BUILD)/4_place.odb
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl $(CONSTRAINTS)
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/report_timing.tcl flow/outline.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log
+
+# Global route of the placed design: overflow per layer
+congestion: $(BUILD)/4_congestion.log
+$(BUILD)/4_congestion.log: $(BUILD)/4_place.odb flow/congestion.tcl
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $@.tmp
+	mv $@.tmp $@
 
 # Floorplan and scan targets on the placed database, and the same check on a damaged copy
 check-floorplan: $(BUILD)/4_place.odb

@@ -1,5 +1,6 @@
 # Floorplan: L-shaped outline, scan flops, macros, pins and the clock gate keep-out
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] outline.tcl]
 set out $::env(OUT_DIR)
 
 read_verilog $out/1_synth.v
@@ -10,10 +11,6 @@ read_sdc constraints/func.sdc
 # The renderer takes the north-east corner, 40% of the width by half the height. pdngen's channel repair
 # never ends on an L with these macros, so the floorplan starts on the bounding rectangle and the power
 # grid step cuts die, core, rows and grid back to the L.
-set width 2440.0
-set height 1220.0
-set corner_x 1464.0
-set corner_y 610.0
 initialize_floorplan -site CoreSite -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -75,56 +72,42 @@ proc place_at {inst x y orient} {
 }
 
 # Beam buffer banks
-# Each bank stands on its side, 136.97 um wide and 702.83 um tall, with its pin edge facing the
-# 80 um channel of its pair: the even bank R90 (pins east), the odd bank R270 (pins west). Pairs
-# abut at their pinless long edges. The block starts at y = 128.52 (34 rows), above the south strip
-# and the ring node, and leaves the north band to the line interpolator. Its east edge is flush
-# with the notch edge, since a sliver of rows there would get no strap.
-set bank_width 136.97
-set channel 80.0
-set bank_y 128.52
-set pair_width [expr {2 * $bank_width + $channel}]
-set bank_x [expr {$corner_x - 4 * $pair_width}]
+# Each bank stands on its side with its pin edge facing the channel of its pair: the even bank R90
+# (pins east), the odd bank R270 (pins west). Pairs abut at their pinless long edges. The block stands
+# above the south strip and the ring node and leaves the north band to the line interpolator.
 foreach pair [lsort -integer [dict keys $banks]] {
   set x [expr {$bank_x + $pair * $pair_width}]
   place_at [dict get $banks $pair even] $x $bank_y R90
   place_at [dict get $banks $pair odd] [expr {$x + $bank_width + $channel}] $bank_y R270
 }
 
-# The upright macros keep their Metal4 supply bars parallel to the TopMetal1 straps, so each is
-# shifted until its bars (VDD at 4.26 um, VSS at 9.88 um, then every 11.24 um) lie under the strap
-# pairs of the grid (VDD at 34.0 um, pitch 78.68 um, seven bar periods).
-set bar_period 11.24
-set bar_phase 6.955
-
 # Neighbour store along the north edge, pins down towards the lanes
-place_at $neighbour_store [expr {$bar_phase + 29 * $bar_period}] 1149.12 R0
+place_at $neighbour_store $store_x $store_y R0
 
 # Angle tables at the east end of the lower arm, pins facing the geometry unit between them, with
 # their halo reaching the east edge
-set table_x [expr {$bar_phase + 179 * $bar_period}]
-place_at [dict get $tables beam] $table_x 483.84 R0
-place_at [dict get $tables plane] $table_x 75.6 MX
+place_at [dict get $tables beam] $table_x $table_beam_y R0
+place_at [dict get $tables plane] $table_x $table_plane_y MX
 
 # Rows stop 5 um short of every macro edge, which keeps the pin edges clear for the capture flops'
 # access. Slivers under 10 um, such as the one east of the tables, are dropped since no strap reaches them.
-cut_rows -halo_width_x 5 -halo_width_y 5 -row_min_width 10
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
 
 # Pins
 # Vertical edges take Metal3 pins and horizontal edges Metal2 pins, each on a track of its layer.
 proc pin_on_edge {name edge position} {
   switch $edge {
     west   { place_pin -pin_name $name -layer Metal3 -location [list 0.5 $position] -pin_size {1.0 0.2} }
-    notch_east { place_pin -pin_name $name -layer Metal3 -location [list [expr {$::corner_x + 0.5}] $position] -pin_size {1.0 0.2} }
+    notch_east { place_pin -pin_name $name -layer Metal3 -location [list [expr {$::corner_x - 0.5}] $position] -pin_size {1.0 0.2} }
     south  { place_pin -pin_name $name -layer Metal2 -location [list $position 0.5] -pin_size {0.2 1.0} }
     notch_north { place_pin -pin_name $name -layer Metal2 -location [list $position [expr {$::corner_y - 0.5}]] -pin_size {0.2 1.0} }
   }
 }
 
-# West edge: clock, reset and beam port beside the north band
+# West edge: clock, reset and beam port in the middle of the north band, on Metal3 tracks
 set west_pins {clk_core rst_core_n beam_tvalid beam_tuser beam_tlast beam_tready}
 for {set bit 0} {$bit < 32} {incr bit} { lappend west_pins "beam_tdata\[$bit\]" }
-set y 880.74
+set y [expr {round((($bank_top + $height) / 2 - [llength $west_pins] * 3.36) / 0.42) * 0.42}]
 foreach name $west_pins {
   pin_on_edge $name west $y
   set y [expr {$y + 6.72}]

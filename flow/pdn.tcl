@@ -1,5 +1,6 @@
 # Power grid: Metal1 rails and TopMetal1 straps, which are also the block's supply pins
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] outline.tcl]
 set out $::env(OUT_DIR)
 read_db $out/2_floorplan.odb
 
@@ -15,7 +16,7 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # Core grid
 # Straps come in VDD and VSS pairs 5.62 um apart, the spacing of the SRAMs' supply bars, and repeat every
 # 78.68 um (seven bar periods), so they lie on the bars of the upright macros. The offset puts a pair in
-# every bank channel and in the strip west of the banks. TopMetal2 belongs to the top and Metal5 stays
+# every bank channel, in the gap at the notch edge and in the strip west of the banks. TopMetal2 belongs to the top and Metal5 stays
 # free for signals over the SRAMs.
 define_pdn_grid -name core -voltage_domains Core -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
@@ -31,24 +32,27 @@ add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
 pdngen
 
 # L outline
-# The grid was built on the bounding rectangle. Rails, straps and vias in the notch go, the shapes that
-# cross its edges are cut at them, and die, core and rows are made again on the L.
+# The grid was built on the bounding rectangle. Rails, straps and vias in the notch go, and a wire that
+# crosses a notch edge keeps its parts in the west arm and under the notch. The inner corner lies on a
+# row edge, so the rail there keeps its full width west of the corner and its lower half east of it,
+# where the cells of the arm's top row still reach it.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set width [expr {[[$block getDieArea] xMax] / double($micron)}]
-set height [expr {[[$block getDieArea] yMax] / double($micron)}]
-set corner_x 1464.0
-set corner_y 610.0
 set notch_x [expr {round($corner_x * $micron)}]
 set notch_y [expr {round($corner_y * $micron)}]
 foreach net_name {VDD VSS} {
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
       if {[$box xMax] <= $notch_x || [$box yMax] <= $notch_y} continue
-      if {![$box isVia] && [$box xMin] < $notch_x} {
-        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] $notch_x [$box yMax] [$box getWireShapeType]
-      } elseif {![$box isVia] && [$box yMin] < $notch_y} {
-        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $notch_y [$box getWireShapeType]
+      if {![$box isVia]} {
+        set layer [$box getTechLayer]
+        set type [$box getWireShapeType]
+        if {[$box xMin] < $notch_x} {
+          odb::dbSBox_create $wire $layer [$box xMin] [$box yMin] $notch_x [$box yMax] $type
+        }
+        if {[$box yMin] < $notch_y} {
+          odb::dbSBox_create $wire $layer [expr {max([$box xMin], $notch_x)}] [$box yMin] [$box xMax] $notch_y $type
+        }
       }
       odb::dbSBox_destroy $box
     }
@@ -56,7 +60,7 @@ foreach net_name {VDD VSS} {
 }
 set outline [list 0 0 $width 0 $width $corner_y $corner_x $corner_y $corner_x $height 0 $height]
 initialize_floorplan -site CoreSite -die_area $outline -core_area $outline
-cut_rows -halo_width_x 5 -halo_width_y 5 -row_min_width 10
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

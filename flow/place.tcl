@@ -1,5 +1,6 @@
-# Placement: global and detailed placement with electrical repair, then slow-corner timing in func
+# Placement: timing-driven global placement, electrical and setup repair, detailed placement
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] outline.tcl]
 set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
@@ -17,27 +18,38 @@ global_connect
 global_placement -density 0.60 -timing_driven -routability_driven -skip_io
 
 # Clock gate keep-out
-# No clock gate may stand in the south strip (12 rows) that the second revision removes, nor in the row
-# above it, because the gates are frozen then. Gates that the placer put there move up to row 13 and
-# stay fixed while the other cells are legalized.
+# No clock gate may stand in the south strip that the second revision removes, nor in the row above
+# it, because the gates are frozen then. Gates that the placer put there move up to the first row
+# above the keep-out and stay fixed while the other cells are repaired and legalized.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set strip_top [expr {round(49.14 * $micron)}]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set keepout [expr {round($keepout_top * $micron)}]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set clock_gates [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { set inst } else continue
 }]
 foreach gate $clock_gates {
   lassign [$gate getLocation] x y
-  if {$y < $strip_top} {
-    $gate setLocation [expr {$x / $site_width * $site_width}] $strip_top
+  if {$y < $keepout} {
+    $gate setLocation [expr {$x / $site * $site}] $keepout
     $gate setPlacementStatus FIRM
   }
 }
 
-# Electrical repair: the reset, scan enable and wide fan-outs lost their buffers in the floorplan step
+# Electrical repair
+# The kit's limits: slew 2.5 ns, capacitance per cell, fanout 8. Case analysis holds scan_en,
+# test_mode and scan_in constant in func, and the resizer skips constant nets, which would leave
+# scan_en driving every scan flop unbuffered. It is lifted for this repair only.
 estimate_parasitics -placement
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+unset_case_analysis $test_inputs
 repair_design
+set_case_analysis 0 $test_inputs
+
+# Setup repair at the slow corner
+# The margin covers the clock tree's skew, which placement with ideal clocks does not see.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 
 # Detailed placement
 detailed_placement
@@ -95,11 +107,4 @@ foreach fault [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   incr faults
 }
 if {$faults} { error "timing setup is incomplete" }
-report_checks -scenes slow -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 > $reports/place_setup.rpt
-report_checks -scenes slow -path_delay max -format end -group_path_count 30 > $reports/place_endpoints.rpt
-report_checks -scenes slow -path_delay max -through [get_pins {*u_direction_select.direction_q*/D}] -digits 3 > $reports/place_direction.rpt
-report_worst_slack -max > $reports/place_summary.rpt
-report_tns -max >> $reports/place_summary.rpt
-report_design_area >> $reports/place_summary.rpt
-report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators >> $reports/place_summary.rpt
-puts [exec cat $reports/place_summary.rpt]
+source [file join [file dirname [info script]] report_timing.tcl]

@@ -40,8 +40,10 @@ set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
+# The delay-oriented mapping without ABC's fanout buffering: repair_design buffers against the
+# placement instead, and the netlist then counts logic cells only.
 yosys abc -D 7352 -constr $out/abc.constr -liberty $cell_lib {*}$dont_use_args \
-  -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+  -script "+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
 
 # Ties, port buffers, clean-up
 yosys opt_clean -purge

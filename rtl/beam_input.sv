@@ -4,8 +4,8 @@
 // registered beam_tready. The head of the buffer is decoded into headers and
 // counted data beats, and each tile takes the next of the two buffer halves
 // once the walk of the tile two back has left it. A tile descriptor goes to
-// the geometry unit when the tile's last word is in the banks, or at once when
-// a header has cut the tile short.
+// the geometry unit from registers when the tile's last word is in the banks,
+// or at once when a header has cut the tile short.
 module beam_input (
   input  logic        clk,
   input  logic        reset_n,
@@ -98,6 +98,7 @@ module beam_input (
   logic                       current_left_q;
   logic                       store_valid_q;
   logic                       walk_half_q;
+  logic                       walk_accept;
   logic                       beat_final_q;
 
   half_state_t [1:0]          half_state_q;
@@ -257,7 +258,7 @@ module beam_input (
             end
           end
           HALF_QUEUED: begin
-            if (tile_ready && walk_half_q == 1'(h)) begin
+            if (walk_accept && walk_half_q == 1'(h)) begin
               half_state_q[h] <= HALF_WALKING;
             end
           end
@@ -271,7 +272,7 @@ module beam_input (
           end
         endcase
       end
-      if (tile_valid && tile_ready) begin
+      if (walk_accept) begin
         walk_half_q <= ~walk_half_q;
       end
     end
@@ -301,15 +302,29 @@ module beam_input (
     end
   end
 
+  // The descriptor port is registered, one cycle behind the half states, so
+  // the geometry unit's handshake starts from flops. The cycle after a
+  // hand-over still shows the old walk half and is held invalid.
+  assign walk_accept = tile_valid & tile_ready;
   assign descriptor = descriptor_q[walk_half_q];
-  assign tile_valid = half_state_q[walk_half_q] == HALF_QUEUED;
-  assign tile_half = walk_half_q;
-  assign tile_continuation = descriptor.continuation;
-  assign tile_volume_start = descriptor.volume_start;
-  assign tile_incomplete = incomplete_q[walk_half_q];
-  assign tile_beam_origin = descriptor.beam_origin;
-  assign tile_plane_origin = descriptor.plane_origin;
-  assign tile_range_origin = descriptor.range_origin;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tile_valid <= 1'b0;
+    end else begin
+      tile_valid <= !walk_accept && half_state_q[walk_half_q] == HALF_QUEUED;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tile_half <= walk_half_q;
+    tile_continuation <= descriptor.continuation;
+    tile_volume_start <= descriptor.volume_start;
+    tile_incomplete <= incomplete_q[walk_half_q];
+    tile_beam_origin <= descriptor.beam_origin;
+    tile_plane_origin <= descriptor.plane_origin;
+    tile_range_origin <= descriptor.range_origin;
+  end
 
   // status pulses
   always_ff @(posedge clk or negedge reset_n) begin

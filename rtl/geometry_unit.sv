@@ -68,30 +68,32 @@ module geometry_unit
   logic lateral_busy;
   logic lookup_busy;
 
+  // Gated clocks also run during reset, so that a flop whose asynchronous reset
+  // was already low at power-up is still reset by the first clock edges.
   clock_gate u_gate_walker (
     .clk         (clk),
-    .enable      (walker_busy),
+    .enable      (walker_busy || !reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (walker_clk)
   );
 
   clock_gate u_gate_elevation (
     .clk         (clk),
-    .enable      (elevation_busy),
+    .enable      (elevation_busy || !reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (elevation_clk)
   );
 
   clock_gate u_gate_lateral (
     .clk         (clk),
-    .enable      (lateral_busy),
+    .enable      (lateral_busy || !reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (lateral_clk)
   );
 
   clock_gate u_gate_lookup (
     .clk         (clk),
-    .enable      (lookup_busy),
+    .enable      (lookup_busy || !reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (lookup_clk)
   );
@@ -130,16 +132,17 @@ module geometry_unit
   // set also changes the range scale of voxels still in flight.
   always_comb begin
     if (tile_volume_start) begin
-      tile_ready = !walking & (apply_count == 2'd0) & pipeline_idle;
+      tile_ready = !walking & !begin_walk & (apply_count == 2'd0) & pipeline_idle;
     end else begin
-      tile_ready = (!walking | issue_last) & (apply_count == 2'd0);
+      tile_ready = (!walking | issue_last) & !begin_walk & (apply_count == 2'd0);
     end
   end
 
   assign accept = tile_valid & tile_ready;
   assign begin_volume = apply_count == 2'd1;
-  assign begin_walk = (accept & !tile_volume_start) | begin_volume;
 
+  // The walk starts from a register one cycle after the hand-over, so the
+  // position and brick registers never load from the descriptor handshake.
   // The register set switches one edge after walk_start_volume, so a volume
   // starts walking three cycles after its descriptor is taken.
   always_ff @(posedge clk or negedge reset_n) begin
@@ -147,8 +150,10 @@ module geometry_unit
       walking <= 1'b0;
       apply_count <= 2'd0;
       walk_start_volume <= 1'b0;
+      begin_walk <= 1'b0;
     end else begin
       walk_start_volume <= accept & tile_volume_start;
+      begin_walk <= (accept & !tile_volume_start) | (apply_count == 2'd2);
       if (accept && tile_volume_start) begin
         apply_count <= 2'd3;
       end else if (apply_count != 2'd0) begin
@@ -341,7 +346,7 @@ module geometry_unit
     end
   end
 
-  assign walker_busy = walking | tile_valid | (apply_count != 2'd0);
+  assign walker_busy = walking | tile_valid | begin_walk | (apply_count != 2'd0);
 
   // elevation CORDIC on (y, z), x rides along
   logic        elevation_valid;

@@ -79,9 +79,11 @@ module interpolation_lane #(
   // lane clock
   assign busy = (|shift) | (|issue) | valid1_q | valid2_q | cost_valid;
 
+  // Gated clocks also run during reset, so that a flop whose asynchronous reset
+  // was already low at power-up is still reset by the first clock edges.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (busy),
+    .enable      (busy || !reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (gated_clk)
   );

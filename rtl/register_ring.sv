@@ -93,9 +93,11 @@ module register_ring
 
   assign data_byte = in_valid && byte_index >= 3'd2 && byte_index <= 3'd5;
 
+  // Gated clocks also run during reset, so that a flop whose asynchronous reset
+  // was already low at power-up is still reset by the first clock edges.
   clock_gate u_gate_data (
     .clk         (clk),
-    .enable      (data_byte),
+    .enable      (data_byte || !reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (data_clock)
   );
@@ -151,7 +153,7 @@ module register_ring
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (register_write && register_write_address == 4'(index)),
+      .enable      ((register_write && register_write_address == 4'(index)) || !reset_n),
       .scan_enable (scan_enable),
       .gated_clk   (register_clock)
     );
@@ -176,7 +178,7 @@ module register_ring
 
   clock_gate u_gate_index (
     .clk         (clk),
-    .enable      (index_write || table_write),
+    .enable      (index_write || table_write || !reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (index_clock)
   );
@@ -193,7 +195,7 @@ module register_ring
 
   clock_gate u_gate_table (
     .clk         (clk),
-    .enable      (table_write),
+    .enable      (table_write || !reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (table_clock)
   );

@@ -172,9 +172,11 @@ module ring_bridge
   // held transfer data, no reset
   logic held_clock;
 
+  // Gated clocks also run during reset, so that a flop whose asynchronous reset
+  // was already low at power-up is still reset by the first clock edges.
   clock_gate u_gate_held (
     .clk         (clk),
-    .enable      (start),
+    .enable      (start || !reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (held_clock)
   );
@@ -206,7 +208,7 @@ module ring_bridge
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture && status_index == 3'(index)),
+      .enable      ((capture && status_index == 3'(index)) || !reset_n),
       .scan_enable (scan_enable),
       .gated_clk   (word_clock)
     );

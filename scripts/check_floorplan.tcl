@@ -8,36 +8,36 @@ set failures 0
 proc fail {message} { puts "FAIL $message"; incr ::failures }
 proc um {value} { expr {$value / $::micron} }
 
-# Targets
-set width 2440.0
-set height 1220.0
-set corner_x 1464.0
-set corner_y 610.0
-set halo 5.0
-set macro_floor 70.0
-set strip_top 49.14
-set channel 80.0
+# The flow's outline settings, held to the targets first
+source [file join [file dirname [info script]] .. flow outline.tcl]
 set utilization_limit 0.56
+if {abs($width - 2 * $height) > 0.01} { fail "bounding box $width x $height um is not 2:1" }
+if {abs(($width - $corner_x) / $width - 0.4) > $site_width / $width} { fail "notch is not 40% of the width" }
+if {abs($corner_y - $height / 2) > 0.01} { fail "notch is not half the height" }
+if {$strip_rows * $row_share < $strip_share} { fail "strip of $strip_rows rows removes less than 7%" }
+if {($strip_rows - 1) * $row_share >= $strip_share} { fail "strip of $strip_rows rows is not the smallest" }
+if {abs($keepout_top - $strip_top - $row_height) > 0.01} { fail "clock gate keep-out is not the strip and one row" }
+set halo $macro_halo
 
 # Outline: the L's bounding box, with the notch closed to placement
 set die [$block getDieArea]
-if {[um [$die xMax]] != $width || [um [$die yMax]] != $height || [$die xMin] != 0 || [$die yMin] != 0} {
+if {abs([um [$die xMax]] - $width) > 0.005 || abs([um [$die yMax]] - $height) > 0.005 || [$die xMin] != 0 || [$die yMin] != 0} {
   fail "die is not the $width x $height um box"
 }
 set notch_closed 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[um [$box xMin]] <= $corner_x && [um [$box yMin]] <= $corner_y && [um [$box xMax]] >= $width && [um [$box yMax]] >= $height} {
+  if {[um [$box xMin]] <= $corner_x + 0.001 && [um [$box yMin]] <= $corner_y + 0.001 && [um [$box xMax]] >= $width - 0.001 && [um [$box yMax]] >= $height - 0.001} {
     set notch_closed 1
   }
 }
 if {!$notch_closed} { fail "no placement blockage covers the notch" }
+proc in_notch {box} {
+  expr {[um [$box xMax]] > $::corner_x + 0.001 && [um [$box yMax]] > $::corner_y + 0.001}
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[um [$box xMax]] > $corner_x && [um [$box yMax]] > $corner_y} { fail "row [$row getName] reaches into the notch" }
-}
-proc in_notch {box} {
-  expr {[um [$box xMax]] > $::corner_x && [um [$box yMax]] > $::corner_y}
+  if {[in_notch $box]} { fail "row [$row getName] reaches into the notch" }
 }
 
 # Cells, macros and utilization
@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {$name eq "sg13g2_slgcp_1"} {
     incr clock_gates
-    if {[um [$box yMin]] < $strip_top} { fail "clock gate [$inst getName] at y = [um [$box yMin]] um is in the south strip" }
+    if {[um [$box yMin]] < $keepout_top} { fail "clock gate [$inst getName] at y = [um [$box yMin]] um is in the south strip" }
   }
   if {[$master isSequential] && ![string match sg13g2_slgcp* $name]} {
     incr flops
@@ -84,7 +84,7 @@ foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
   set orient [$macro getOrient]
-  if {[um [$box yMin]] - $halo < $macro_floor} { fail "macro $name with its halo reaches below y = $macro_floor um" }
+  if {[um [$box yMin]] - $halo < $keepout_top} { fail "macro $name with its halo reaches below y = $keepout_top um" }
   switch -glob [[$macro getMaster] getName] {
     RM_IHPSG13_2P_256x32* {
       regexp {g_pair\\?\[(\d)\\?\].*u_bank_(even|odd)} $name -> pair parity
@@ -125,6 +125,9 @@ foreach term [$block getBTerms] {
   set box [lindex $boxes 0]
   set layer [[$box getTechLayer] getName]
   if {$layer ni {Metal2 Metal3 Metal4 Metal5}} { fail "pin $name on $layer" }
+  if {[in_notch $box] || [$box xMin] < 0 || [$box yMin] < 0 || [um [$box xMax]] > $width || [um [$box yMax]] > $height} {
+    fail "pin $name lies outside the die"
+  }
   set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
   set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
   set west [expr {$x < 1.0}]

@@ -34,3 +34,23 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a reset_synchronizer in their own domain"
+
+# In shift the functional ports keep the budgets of their functional interface,
+# so every port has a delay in both modes.
+[[timing.port]]
+name = "beam_*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "voxel_*"
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
