@@ -112,6 +112,7 @@ module bank_pair (
   logic [7:0]  sample_first;
   logic [7:0]  sample_second;
   logic [7:0]  weight_select;
+  logic [8:0]  weight_complement;
 
   assign word_first = sample_capture[2] ? word_odd : word_even;
   assign word_second = (sample_capture[1:0] == 2'd3) ? (sample_capture[2] ? word_even : word_odd) : word_first;
@@ -121,16 +122,21 @@ module bank_pair (
     sample_first <= word_first[8*sample_capture[1:0] +: 8];
     sample_second <= word_second[8*byte_second +: 8];
     weight_select <= weight_capture;
+    weight_complement <= 9'd256 - 9'(weight_capture);
   end
 
-  // axial interpolation
-  logic signed [8:0]  difference;
-  logic signed [16:0] product;
-  logic [15:0]        sum;
+  // Axial interpolation as two registered products side by side, then their
+  // sum. The sum never exceeds 255 * 256 + 32.
+  logic [16:0] product_first;
+  logic [15:0] product_second;
+  logic [16:0] sum;
 
-  assign difference = $signed({1'b0, sample_second}) - $signed({1'b0, sample_first});
-  assign product = difference * $signed({1'b0, weight_select});
-  assign sum = {sample_first, 8'd0} + 16'(product) + 16'd32;
+  always_ff @(posedge clk) begin
+    product_first <= 17'(sample_first) * 17'(weight_complement);
+    product_second <= 16'(sample_second) * 16'(weight_select);
+  end
+
+  assign sum = product_first + 17'(product_second) + 17'd32;
 
   always_ff @(posedge clk) begin
     axial_value <= sum[15:6];

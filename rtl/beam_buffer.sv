@@ -186,8 +186,8 @@ module beam_buffer (
     );
   end
 
-  // weights and flags, matched to the five stages of the pairs
-  localparam int DELAY = 5;
+  // weights and flags, matched to the six stages of the pairs
+  localparam int DELAY = 6;
 
   logic       valid_delay [DELAY];
   logic [7:0] wu_delay [DELAY];

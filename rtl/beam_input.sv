@@ -71,7 +71,8 @@ module beam_input (
 
   logic [DEPTH-1:0][33:0]     buffer_q;
   logic [1:0]                 write_pointer_q;
-  logic [1:0]                 read_pointer_q;
+  logic [DEPTH-1:0]           read_select_q;
+  logic [33:0]                head_entry;
   logic [1:0]                 count_q;
   logic [1:0]                 count_next;
   logic                       pop;
@@ -136,14 +137,14 @@ module beam_input (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       write_pointer_q <= 2'd0;
-      read_pointer_q <= 2'd0;
+      read_select_q <= DEPTH'(1);
       count_q <= 2'd0;
     end else begin
       if (take) begin
         write_pointer_q <= (write_pointer_q == 2'(DEPTH - 1)) ? 2'd0 : write_pointer_q + 2'd1;
       end
       if (pop) begin
-        read_pointer_q <= (read_pointer_q == 2'(DEPTH - 1)) ? 2'd0 : read_pointer_q + 2'd1;
+        read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
       end
       count_q <= count_next;
     end
@@ -164,8 +165,17 @@ module beam_input (
   end
 
   // head decode
+  // The read pointer is one-hot, so the head is a plain AND-OR of the
+  // entries, ahead of the header decode and its wide fan-out.
+  always_comb begin
+    head_entry = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      head_entry = head_entry | ({34{read_select_q[e]}} & buffer_q[e]);
+    end
+  end
+
   assign head_valid = count_q != 2'd0;
-  assign {head_user, head_last, head_data} = buffer_q[read_pointer_q];
+  assign {head_user, head_last, head_data} = head_entry;
   assign is_header = head_valid & head_user;
   assign is_data = head_valid & ~head_user;
 

@@ -110,12 +110,16 @@ module cordic_vectoring #(
     end
   end
 
-  // angle sum
+  // Angle sum, one group adder per stage over the last two iterations. The
+  // low groups are final two stages before the end, and their partial sums
+  // load every cycle like the stage registers, so they stay with the sample.
   logic signed [17:0] angle_low;
-  logic signed [17:0] angle_high;
+  logic signed [17:0] angle_middle;
 
-  assign angle_low = angle_group(positive_q[STAGES-1][3:0], 0) + angle_group(positive_q[STAGES-1][7:4], 4);
-  assign angle_high = angle_group(positive_q[STAGES-1][11:8], 8) + angle_group(positive_q[STAGES-1][15:12], 12);
+  always_ff @(posedge clk) begin
+    angle_low <= angle_group(positive_q[STAGES-3][3:0], 0) + angle_group(positive_q[STAGES-3][7:4], 4);
+    angle_middle <= angle_low + angle_group(positive_q[STAGES-2][11:8], 8);
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -127,7 +131,7 @@ module cordic_vectoring #(
 
   always_ff @(posedge clk) begin
     out_magnitude <= x_q[STAGES-1];
-    out_angle <= angle_low + angle_high;
+    out_angle <= angle_middle + angle_group(positive_q[STAGES-1][15:12], 12);
     out_tag <= tag_q[STAGES-1];
   end
 

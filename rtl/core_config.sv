@@ -231,15 +231,24 @@ module core_config
   // status counters
   logic [STATUS_COUNTERS-1:0]       events;
   logic [STATUS_COUNTERS-1:0][31:0] counters;
+  logic [STATUS_COUNTERS-1:0]       low_full;
 
   assign events = {tile_incomplete, framing_error, miss, brick_done, tile_accepted};
 
+  // Each counter is two 16-bit halves. A flag set one event ahead marks a low
+  // half of all ones, so the high half steps on the same event without a
+  // 32-bit carry chain.
   for (genvar index = 0; index < STATUS_COUNTERS; index++) begin : g_counter
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         counters[index] <= 32'd0;
+        low_full[index] <= 1'b0;
       end else if (events[index]) begin
-        counters[index] <= counters[index] + 32'd1;
+        counters[index][15:0] <= counters[index][15:0] + 16'd1;
+        low_full[index] <= counters[index][15:0] == 16'hfffe;
+        if (low_full[index]) begin
+          counters[index][31:16] <= counters[index][31:16] + 16'd1;
+        end
       end
     end
   end

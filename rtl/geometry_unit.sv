@@ -129,10 +129,14 @@ module geometry_unit
   assign issue_last = issue & (voxel_index == 9'd511);
 
   // A volume_start tile waits for an empty pipeline, because the new register
-  // set also changes the range scale of voxels still in flight.
+  // set also changes the range scale of voxels still in flight. The idle flag
+  // is registered and cleared by an issue, so it is one cycle late but never
+  // early.
+  logic pipeline_idle_q;
+
   always_comb begin
     if (tile_volume_start) begin
-      tile_ready = !walking & !begin_walk & (apply_count == 2'd0) & pipeline_idle;
+      tile_ready = !walking & !begin_walk & (apply_count == 2'd0) & pipeline_idle_q;
     end else begin
       tile_ready = (!walking | issue_last) & !begin_walk & (apply_count == 2'd0);
     end
@@ -228,14 +232,30 @@ module geometry_unit
   assign brick_step_z = 24'(pitch) << brick_lz;
   assign restart = begin_volume | !brick_started;
 
-  // The step to the next brick is prepared two cycles ahead, as the brick and
-  // the register set stay put for the whole walk before it is used.
+  // The step to the next brick is prepared three cycles ahead, through
+  // registered steps and sums, as the brick and the register set stay put for
+  // the whole walk before it is used.
+  logic [23:0] step_x_q;
+  logic [23:0] step_y_q;
+  logic [23:0] step_z_q;
+  logic [23:0] sum_x_q;
+  logic [23:0] sum_y_q;
+  logic [23:0] sum_z_q;
   logic [7:0]  advance_brick_x;
   logic [7:0]  advance_brick_y;
   logic [7:0]  advance_brick_z;
   logic [23:0] advance_origin_x;
   logic [23:0] advance_origin_y;
   logic [23:0] advance_origin_z;
+
+  always_ff @(posedge walker_clk) begin
+    step_x_q <= brick_step_x;
+    step_y_q <= brick_step_y;
+    step_z_q <= brick_step_z;
+    sum_x_q <= brick_origin_x + step_x_q;
+    sum_y_q <= brick_origin_y + step_y_q;
+    sum_z_q <= brick_origin_z + step_z_q;
+  end
 
   always_ff @(posedge walker_clk) begin
     wrap_x <= (brick_x + 8'd1) == volume_nx;
@@ -252,19 +272,19 @@ module geometry_unit
     advance_origin_z <= brick_origin_z;
     if (!wrap_x) begin
       advance_brick_x <= brick_x + 8'd1;
-      advance_origin_x <= brick_origin_x + brick_step_x;
+      advance_origin_x <= sum_x_q;
     end else begin
       advance_brick_x <= 8'd0;
       advance_origin_x <= origin_xk;
       if (!wrap_y) begin
         advance_brick_y <= brick_y + 8'd1;
-        advance_origin_y <= brick_origin_y + brick_step_y;
+        advance_origin_y <= sum_y_q;
       end else begin
         advance_brick_y <= 8'd0;
         advance_origin_y <= origin_y;
         if (!wrap_z) begin
           advance_brick_z <= brick_z + 8'd1;
-          advance_origin_z <= brick_origin_z + brick_step_z;
+          advance_origin_z <= sum_z_q;
         end else begin
           advance_brick_z <= 8'd0;
           advance_origin_z <= origin_z;
@@ -319,8 +339,13 @@ module geometry_unit
   logic [23:0] position_y;
   logic [23:0] position_z;
 
-  assign mask_x = ~(9'h1ff << brick_lx);
-  assign mask_xy = ~(9'h1ff << (brick_lx + brick_ly));
+  // The masks follow the register set one edge late, which is still ahead of
+  // the first issue of a volume.
+  always_ff @(posedge walker_clk) begin
+    mask_x <= ~(9'h1ff << brick_lx);
+    mask_xy <= ~(9'h1ff << (brick_lx + brick_ly));
+  end
+
   assign end_of_row = (voxel_index & mask_x) == mask_x;
   assign end_of_slice = (voxel_index & mask_xy) == mask_xy;
 
@@ -507,18 +532,32 @@ module geometry_unit
   logic               zero;
   logic               outside;
 
-  assign beam_coarse = 12'(signed'(beam_index[17:7])) - $signed({4'd0, half_beam_origin[lookup_half[4]], 1'b0});
-  assign zero = half_zero[lookup_half[4]];
+  // The tile fields of the last stage are chosen one stage early, so the half
+  // select stays out of the miss rule.
+  logic       lookup_continuation;
+  logic       lookup_zero;
+  logic [6:0] lookup_beam_origin;
+  logic [5:0] lookup_plane_origin;
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_continuation <= half_continuation[lookup_half[3]];
+    lookup_zero <= half_zero[lookup_half[3]];
+    lookup_beam_origin <= half_beam_origin[lookup_half[3]];
+    lookup_plane_origin <= half_plane_origin[lookup_half[3]];
+  end
+
+  assign beam_coarse = 12'(signed'(beam_index[17:7])) - $signed({4'd0, lookup_beam_origin, 1'b0});
+  assign zero = lookup_zero;
 
   always_comb begin
-    if (half_continuation[lookup_half[4]]) begin
+    if (lookup_continuation) begin
       beam_inside = (beam_coarse >= -12'sd1) & (beam_coarse <= 12'sd13);
     end else begin
       beam_inside = (beam_coarse >= 12'sd0) & (beam_coarse <= 12'sd13);
     end
   end
 
-  assign plane_inside = plane_index[17:8] == {4'd0, half_plane_origin[lookup_half[4]]};
+  assign plane_inside = plane_index[17:8] == {4'd0, lookup_plane_origin};
   assign outside = !(beam_inside & plane_inside & range_inside_delay);
 
   always_ff @(posedge lookup_clk or negedge reset_n) begin
@@ -563,5 +602,13 @@ module geometry_unit
 
   assign lookup_busy = lateral_valid | lookup_valid[0] | lookup_valid[1] | lookup_valid[2] | lookup_valid[3] | lookup_valid[4] | voxel_valid | miss;
   assign pipeline_idle = !elevation_busy & !lateral_busy & !lookup_busy;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pipeline_idle_q <= 1'b0;
+    end else begin
+      pipeline_idle_q <= pipeline_idle & !issue;
+    end
+  end
 
 endmodule

@@ -61,11 +61,13 @@ module interpolation_lane #(
   logic                           first2_q;
   logic                           copy2_q;
   logic [4:0][10:0]               sad_q;
+  logic [7:0]                     penalty2_q;
   logic                           set_middle_q;
   logic                           set_positive_q;
   logic [4:0][7:0]                average2_q;
   logic [7:0]                     real2_q;
 
+  logic [4:0][11:0]               sad_penalized;
   logic [2:0][11:0]               cost;
   logic [2:0][11:0]               penalized;
   logic [2:0][2:0]                candidate;
@@ -113,15 +115,37 @@ module interpolation_lane #(
     assign right_raw = issue[BEAMS-1] ? window_q[BEAMS-1] : window_q[0];
   end
 
-  // end clamping, tap t holds sample c+t-4
-  assign left_tap[4] = left_raw[4];
-  assign right_tap[4] = right_raw[4];
+  // End clamping, tap t holds sample c+t-4. A tap beyond the beam end takes
+  // the end sample through a one-hot end position, so that each tap is a
+  // single AND-OR of the window rather than a chain of selects.
+  logic [3:0] end_low;
+  logic [3:0] end_high;
 
-  for (genvar m = 1; m <= 4; m++) begin : g_clamp
-    assign left_tap[4+m] = issue_high[m-1] ? left_tap[3+m] : left_raw[4-m];
-    assign right_tap[4+m] = issue_high[m-1] ? right_tap[3+m] : right_raw[4-m];
-    assign left_tap[4-m] = issue_low[m-1] ? left_tap[5-m] : left_raw[4+m];
-    assign right_tap[4-m] = issue_low[m-1] ? right_tap[5-m] : right_raw[4+m];
+  assign end_low[0] = issue_low[0];
+  assign end_high[0] = issue_high[0];
+
+  for (genvar j = 1; j < 4; j++) begin : g_end
+    assign end_low[j] = issue_low[j] & !issue_low[j-1];
+    assign end_high[j] = issue_high[j] & !issue_high[j-1];
+  end
+
+  always_comb begin
+    left_tap[4] = left_raw[4];
+    right_tap[4] = right_raw[4];
+    for (int m = 1; m <= 4; m++) begin
+      left_tap[4+m] = {8{!issue_high[m-1]}} & left_raw[4-m];
+      right_tap[4+m] = {8{!issue_high[m-1]}} & right_raw[4-m];
+      left_tap[4-m] = {8{!issue_low[m-1]}} & left_raw[4+m];
+      right_tap[4-m] = {8{!issue_low[m-1]}} & right_raw[4+m];
+      for (int j = 0; j < 4; j++) begin
+        if (j < m) begin
+          left_tap[4+m] = left_tap[4+m] | ({8{end_high[j]}} & left_raw[4-j]);
+          right_tap[4+m] = right_tap[4+m] | ({8{end_high[j]}} & right_raw[4-j]);
+          left_tap[4-m] = left_tap[4-m] | ({8{end_low[j]}} & left_raw[4+j]);
+          right_tap[4-m] = right_tap[4-m] | ({8{end_low[j]}} & right_raw[4+j]);
+        end
+      end
+    end
   end
 
   // Absolute differences, direction d-2 and tap j-2. With t = l + ~r, the
@@ -190,41 +214,51 @@ module interpolation_lane #(
     first2_q <= first1_q;
     copy2_q <= copy1_q;
     sad_q <= sad;
+    penalty2_q <= penalty;
     set_middle_q <= gradient_small;
     set_positive_q <= same_sign;
     average2_q <= average1_q;
     real2_q <= real1_q;
   end
 
+  // Every direction gets its penalized cost before the candidate select, so
+  // the set flags drive only the final selects.
+  for (genvar d = 0; d < 5; d++) begin : g_penalized
+    assign sad_penalized[d] = 12'(sad_q[d]) + 12'(penalty2_q);
+  end
+
   // candidates in order of preference on ties
   always_comb begin
     cost[0] = 12'(sad_q[2]);
+    penalized[0] = sad_penalized[2];
     candidate[0] = 3'd0;
     candidate_average[0] = average2_q[2];
     if (set_middle_q || !set_positive_q) begin
       cost[1] = 12'(sad_q[1]);
+      penalized[1] = sad_penalized[1];
       candidate[1] = -3'sd1;
       candidate_average[1] = average2_q[1];
     end else begin
       cost[1] = 12'(sad_q[3]);
+      penalized[1] = sad_penalized[3];
       candidate[1] = 3'd1;
       candidate_average[1] = average2_q[3];
     end
     if (set_middle_q) begin
       cost[2] = 12'(sad_q[3]);
+      penalized[2] = sad_penalized[3];
       candidate[2] = 3'd1;
       candidate_average[2] = average2_q[3];
     end else if (set_positive_q) begin
       cost[2] = 12'(sad_q[4]);
+      penalized[2] = sad_penalized[4];
       candidate[2] = 3'd2;
       candidate_average[2] = average2_q[4];
     end else begin
       cost[2] = 12'(sad_q[0]);
+      penalized[2] = sad_penalized[0];
       candidate[2] = -3'sd2;
       candidate_average[2] = average2_q[0];
-    end
-    for (int i = 0; i < 3; i++) begin
-      penalized[i] = cost[i] + 12'(penalty);
     end
   end
 

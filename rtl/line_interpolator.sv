@@ -72,6 +72,8 @@ module line_interpolator #(
 
   logic [1:0][7:0]              threshold_q;
   logic [1:0][7:0]              penalty_q;
+  logic [7:0]                   lane_threshold_q;
+  logic [7:0]                   lane_penalty_q;
 
   logic                         store_enable_q;
   logic                         store_write_q;
@@ -214,6 +216,14 @@ module line_interpolator #(
     end
   end
 
+  // The lanes take the values of their stage 1 sample from registers, chosen
+  // one stage early, to keep the half select and its fan-out out of the
+  // gradient compare. Each lane carries the penalty on to its stage 2 itself.
+  always_ff @(posedge clk) begin
+    lane_threshold_q <= threshold_q[token_q.half];
+    lane_penalty_q <= penalty_q[token_q.half];
+  end
+
   // neighbour store: write beat 7 of each word window, read beat 3
   assign next_word = {beat_plane, beat_group, beat_sample[6:3]} + 6'd1;
 
@@ -289,8 +299,8 @@ module line_interpolator #(
       .issue_low        (token_low_q),
       .issue_high       (token_high_q),
       .issue_copy       (issue_copy),
-      .threshold        (threshold_q[output_q[1].half]),
-      .penalty          (penalty_q[output_q[2].half]),
+      .threshold        (lane_threshold_q),
+      .penalty          (lane_penalty_q),
       .synthetic_sample (lane_synthetic[n]),
       .real_sample      (lane_real[n])
     );

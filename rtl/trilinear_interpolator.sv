@@ -138,9 +138,11 @@ module trilinear_interpolator
   end
 
   // output FIFO, entry {tuser, tlast, tdata}
-  logic [9:0]             storage [VOXEL_FIFO_DEPTH];
+  logic [VOXEL_FIFO_DEPTH-1:0][9:0] storage;
   logic [POINTER_WIDTH:0] write_pointer;
   logic [POINTER_WIDTH:0] read_pointer;
+  logic [VOXEL_FIFO_DEPTH-1:0] read_select;
+  logic [9:0]             head;
   logic                   fifo_empty;
   logic                   take;
 
@@ -157,13 +159,24 @@ module trilinear_interpolator
     if (!reset_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      read_select <= VOXEL_FIFO_DEPTH'(1);
     end else begin
       if (result_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (take) begin
         read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[VOXEL_FIFO_DEPTH-2:0], read_select[VOXEL_FIFO_DEPTH-1]};
       end
+    end
+  end
+
+  // A one-hot copy of the read pointer turns the head read into an AND-OR
+  // tree whose selects each drive one entry.
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < VOXEL_FIFO_DEPTH; e++) begin
+      head = head | ({10{read_select[e]}} & storage[e]);
     end
   end
 
@@ -179,7 +192,7 @@ module trilinear_interpolator
     end else begin
       if (take) begin
         voxel_tvalid <= 1'b1;
-        {voxel_tuser, voxel_tlast, voxel_tdata} <= storage[read_pointer[POINTER_WIDTH-1:0]];
+        {voxel_tuser, voxel_tlast, voxel_tdata} <= head;
       end else if (voxel_tready) begin
         voxel_tvalid <= 1'b0;
       end
