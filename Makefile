@@ -8,8 +8,9 @@ OPENROAD := openroad -no_init -exit
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export OUT_DIR := $(BUILD)
+.DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan pdn place congestion check-floorplan check-floorplan-bad early clean
+.PHONY: test model all synth floorplan pdn place congestion picture check-floorplan check-floorplan-bad early clean
 
 all: place
 
@@ -40,6 +41,12 @@ $(BUILD)/4_congestion.log: $(BUILD)/4_place.odb flow/congestion.tcl
 	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $@.tmp
 	mv $@.tmp $@
 
+# Layout picture of the placed design
+picture: $(BUILD)/4_place.png
+$(BUILD)/4_place.png: $(BUILD)/4_place.odb flow/picture.tcl flow/picture.py
+	$(OPENROAD) flow/picture.tcl
+	klayout -b -r flow/picture.py -rd boxes=$(BUILD)/4_place_boxes.txt -rd png=$@
+
 # Floorplan and scan targets on the placed database, and the same check on a damaged copy
 check-floorplan: $(BUILD)/4_place.odb
 	CHECK_DB=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -52,7 +59,15 @@ check-floorplan-bad: $(BUILD)/4_place.odb
 
 # Constraints and taps before routing
 early: $(BUILD)/4_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/signoff/early_flow
 
 clean:
 	rm -rf $(BUILD)
+
+# Landing checks, as CI runs them
+test:
+	bash scripts/landing_checks.sh
+
+# Bench vectors and the miss-share report from the reference model
+model:
+	python3 model/make_cases.py

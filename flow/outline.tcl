@@ -11,7 +11,7 @@
 set row_height 3.78
 set site_width 0.48
 set utilization_target 0.52
-set placed_cell_area 1172000.0
+set placed_cell_area 1270000.0
 
 # Macro area: eight 702.83 x 136.97 banks, two 416.64 x 118.78 angle tables, one 784.48 x 64.36 neighbour store
 set bank_width 136.97

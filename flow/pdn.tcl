@@ -32,8 +32,9 @@ add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
 pdngen
 
 # L outline
-# The grid was built on the bounding rectangle. Rails, straps and vias in the notch go, and a wire that
-# crosses a notch edge keeps its parts in the west arm and under the notch. The inner corner lies on a
+# The grid was built on the bounding rectangle. Rails, straps and vias in the notch go, and a rail or
+# strap that crosses a notch edge keeps its parts in the west arm and under the notch. Via stacks and
+# their patches that cross an edge go whole. The inner corner lies on a
 # row edge, so the rail there keeps its full width west of the corner and its lower half east of it,
 # where the cells of the arm's top row still reach it.
 set block [ord::get_db_block]
@@ -44,7 +45,7 @@ foreach net_name {VDD VSS} {
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
       if {[$box xMax] <= $notch_x || [$box yMax] <= $notch_y} continue
-      if {![$box isVia]} {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {Metal1 TopMetal1}} {
         set layer [$box getTechLayer]
         set type [$box getWireShapeType]
         if {[$box xMin] < $notch_x} {

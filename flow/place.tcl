@@ -36,6 +36,13 @@ foreach gate $clock_gates {
   }
 }
 
+# Tie cells
+# Synthesis leaves one tie cell of each kind, whose nets reach every SRAM byte mask and delay pin and
+# the reset pin of every flop without a reset. Each of those pins gets its own tie cell beside it,
+# since the resizer does not buffer constant nets.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
 # Electrical repair
 # The kit's limits: slew 2.5 ns, capacitance per cell, fanout 8. Case analysis holds scan_en,
 # test_mode and scan_in constant in func, and the resizer skips constant nets, which would leave
@@ -51,7 +58,12 @@ set_case_analysis 0 $test_inputs
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 
-# Detailed placement
+# Detailed placement, then setup repair again on the legal placement, which moves cells by a few
+# microns but long nets by more, and the slew and capacitance that the resizing changed
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.2
+repair_design
 detailed_placement
 optimize_mirroring
 foreach gate $clock_gates { $gate setPlacementStatus PLACED }

@@ -21,7 +21,14 @@ proc path_rows {path_ends} {
   set rows {}
   foreach path_end $path_ends {
     set pins [lreverse [[$path_end path] pins]]
-    if {[get_full_name [lindex $pins 0]] in {clk_core clk_ring}} { set pins [lrange $pins 1 end] }
+    if {[get_full_name [lindex $pins 0]] in {clk_core clk_ring}} {
+      set pins [lrange $pins 1 end]
+      while {[llength $pins] > 1} {
+        set instance [[lindex $pins 0] instance]
+        if {$instance eq "NULL" || ![string match sg13g2_slgcp* [get_name [$instance liberty_cell]]]} break
+        set pins [lrange $pins 1 end]
+      }
+    }
     set cells 0
     set buffers 0
     foreach pin [lrange $pins 1 end] {

@@ -21,7 +21,15 @@ foreach lib $sram_libs { yosys read_liberty -lib $lib }
 # Elaborate
 yosys read_slang -f $file_list --top $top
 yosys hierarchy -check -top $top
-yosys synth -top $top -flatten -run :fine
+yosys synth -top $top -flatten -run :coarse
+yosys proc
+yosys flatten
+
+# Each bank pair keeps its own pipeline registers. Flat synthesis would merge the four pairs' equal
+# copies into one flop, whose fan-out then crosses the whole bank block.
+yosys select -set pair_registers w:*.u_bank_pair.* %ci1 t:\$dff t:\$adff %u %i
+yosys setattr -set keep 1 @pair_registers
+yosys synth -top $top -flatten -run coarse:fine
 yosys opt -fast -full
 yosys memory_map
 yosys opt -full
@@ -46,6 +54,7 @@ yosys abc -D 7352 -constr $out/abc.constr -liberty $cell_lib {*}$dont_use_args \
   -script "+strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c"
 
 # Ties, port buffers, clean-up
+yosys setattr -unset keep @pair_registers
 yosys opt_clean -purge
 yosys hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 yosys setundef -zero

@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# Landing checks: function and mutants, the flow through placement, early sign-off, floorplan checks
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@"; then
+    echo "=== $name: passed"
+    passed=$((passed + 1))
+  else
+    echo "=== $name: FAILED"
+    failed=$((failed + 1))
+  fi
+}
+
+step function signoff run signoff/scan_converter.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step flow make place
+step early signoff run signoff/scan_converter.toml --early build/scan_converter/4_place.odb --out build/signoff/ci_early
+step floorplan make check-floorplan
+step floorplan_bad make check-floorplan-bad
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
