@@ -8,9 +8,12 @@ each finding below (DR) is one that they could show with a failing case. The ref
 converter specification* and *Scan converter ports and registers* went through a second review of
 the same kind, whose findings are SR-1 to SR-6.
 
-No test listed here has passed yet. The testbench runs are named as in the testbench, the model
-checks are those of the reference model, and the layout findings are covered by the CI floorplan
-check and a placed run recorded in runs/, whose run is named there once it is made.
+The testbench runs are named as in the testbench, and all eleven of them pass. The model checks
+are those of the reference model, and they pass too, as do the mutation and coverage checks of the
+bench. The layout findings are covered by the outline derivation, the CI floorplan check and the
+trial placement (run placement_trial, run record *Trial placement with repair*), which stops at
+global routing. Clock tree, detailed routing and sign-off have not been run, so every check that
+needs them is still open.
 
 .. list-table::
    :header-rows: 1
@@ -58,15 +61,17 @@ check and a placed run recorded in runs/, whose run is named there once it is ma
    * - DR-6
      - At 2440 um one row is 0.63% of the cell area, so 12 rows take revision B from 52.0% to 56.3%.
      - high
-     - Strip of the fewest whole rows that remove at least 7.0% (12 rows), revision A at about
-       51.4%, revision B at 55.6%.
-     - floorplan check and placed run (runs/), utilization of both routed databases
+     - Strip of the fewest whole rows that remove at least 7.0% (16 rows and 7.16% at the trial
+       outline), revision A at about 51.4% at freeze, revision B at 55.4%.
+     - outline derivation and floorplan check (16 rows, 7.16%). Utilization of both routed
+       databases not measured yet.
    * - DR-7
      - Ring-node clock gates placed beside their flops at the south edge lie in the strip, which
        revision B may not move.
      - medium
-     - No clock gate in the strip or the row above it (below y = 49.14 um at the trial size).
-     - floorplan check and placed run (runs/), strip sign-off with frozen clock gates
+     - No clock gate in the strip or the row above it (below y = 64.26 um at the trial outline).
+     - floorplan check (every clock gate above the 64.26 um keep-out). Strip sign-off with frozen
+       clock gates not run yet.
    * - DR-8
      - After penalty 40 is written and a volume has run, ``rst_core_n`` alone returns the core to 16
        while a ring read still gives 40.
@@ -94,27 +99,30 @@ check and a placed run recorded in runs/, whose run is named there once it is ma
      - Banks from y = 200 to 903 leave a north band of 366,900 um2 for about 299,000 um2 of logic,
        82% local density.
      - high
-     - Banks moved down to y = 130 um, pairs abutted back to back, north band about 380 um deep at
-       about 60%.
-     - floorplan check and placed run (runs/)
+     - Banks moved down to just above the ring node's band (y = 158.76 um at the trial outline),
+       pairs abutted back to back, north band about 585 um deep.
+     - placement_trial (52.2% over the free core)
    * - DR-12
      - A 60 um channel with two 20 um halos leaves 5 rows (13,300 um2) for 10,000 to 13,200 um2 of
        channel logic.
      - medium
-     - 80 um channels with 5 um halos on the pin edges (18 rows), shared tie cells.
-     - floorplan check and placed run (runs/)
+     - Channels scaled with the outline (95.04 um at the trial outline) with 5 um halos on the pin
+       edges, shared tie cells.
+     - placement_trial (52.2%). Open, since its global route overflows by 2,113, mostly over the
+       banks.
    * - DR-13
      - Slow-corner SRAM input hold is 1.04 to 1.16 ns, so a clock 0.5 ns early fails hold by
        0.21 ns (slow) and 0.10 ns (fast).
      - medium
      - SRAM clocks at least 0.9 ns (slow) and 0.35 ns (fast) early, or a delay cell on each of about
        580 SRAM inputs. The read path keeps about 1.2 ns.
-     - floorplan check and placed run (runs/), hold at both corners after the clock tree
+     - not run yet (no clock tree). Hold at both corners after the clock tree.
    * - DR-14
      - Metal5 straps over the tables and the store take the only signal layer over those macros.
      - low
      - TopMetal1 straps over the SRAMs' Metal4 bars with via stacks, no Metal5 straps.
-     - floorplan check and placed run (runs/), grid and IR checks
+     - power grid of placement_trial (TopMetal1 straps, no Metal5 straps) and the floorplan
+       check of its layers. IR drop not measured yet.
    * - SR-1
      - A brick at y = 100 to 107, z = 20 to 27 voxels spans 10.6 to 15.1 degrees of elevation, so
        with planes 1 degree apart most of its voxels lie outside its tile's two planes and are sent

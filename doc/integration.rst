@@ -11,8 +11,9 @@ revision B gives up a strip along the south edge to the strain-elastography engi
 Outline
 =======
 
-The figures are the trial values, which are derived again at RTL freeze (see *Scan converter
-specification*, section "Floorplan"). Coordinates are the block's own, with the origin at the
+The figures are those of the trial placement (run placement_trial). The outline is derived again
+from the routed area at RTL freeze (see *Scan converter specification*, section "Floorplan"), so
+they will change. Coordinates are the block's own, with the origin at the
 south-west corner of revision A.
 
 .. list-table::
@@ -23,14 +24,14 @@ south-west corner of revision A.
      - Revision A
      - Revision B
    * - Bounding box
-     - (0, 0) to (2440, 1220) um
-     - (0, 45.36) to (2440, 1220) um
+     - (0, 0) to (2903.04, 1451.52) um
+     - (0, 60.48) to (2903.04, 1451.52) um
    * - Notch
-     - (1464, 610) to (2440, 1220) um
+     - (1741.92, 725.76) to (2903.04, 1451.52) um
      - same
    * - South strip given up
      -
-     - 12 rows, 45.36 um
+     - 16 rows, 60.48 um
    * - Macros, clock gates, pins on other edges
      -
      - unchanged in place
@@ -44,32 +45,51 @@ Pins
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 48 32
+   :widths: 16 36 18 30
 
    * - Group
      - Ports
-     - Side
-   * - Beam
-     - ``beam_tdata[31:0]``, ``beam_tvalid``, ``beam_tlast``, ``beam_tuser``, ``beam_tready``
-     - west
+     - Side and layer
+     - Position at the trial placement (um)
    * - Core clock and reset
      - ``clk_core``, ``rst_core_n``
-     - west
-   * - Voxel
-     - ``voxel_tdata[7:0]``, ``voxel_tvalid``, ``voxel_tlast``, ``voxel_tuser``, ``voxel_tready``
-     - both notch edges, beside the inner corner (1464, 610)
-   * - Ring
-     - ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_out_data[7:0]``, ``ring_out_valid``
-     - south
+     - west, Metal3
+     - y = 1029.0 and 1035.72
+   * - Beam
+     - ``beam_tdata[31:0]``, ``beam_tvalid``, ``beam_tlast``, ``beam_tuser``, ``beam_tready``
+     - west, Metal3
+     - y = 1042.44 to 1277.64
+   * - Voxel data
+     - ``voxel_tdata[7:0]``
+     - south-facing notch edge, Metal2
+     - x = 1762.08 to 1809.12 at y = 725.76
+   * - Voxel handshake
+     - ``voxel_tvalid``, ``voxel_tlast``, ``voxel_tuser``, ``voxel_tready``
+     - west-facing notch edge, Metal3
+     - y = 745.92 to 766.08 at x = 1741.92
    * - Ring clock and reset
      - ``clk_ring``, ``rst_ring_n``
-     - south
-   * - Test
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - south
+     - south, Metal2
+     - x = 200.16 and 206.88
+   * - Ring
+     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``
+     - south, Metal2
+     - x = 213.6 to 327.84
+   * - Test control
+     - ``scan_en``, ``test_mode``
+     - south, Metal2
+     - x = 334.56 and 341.28
+   * - Scan chains
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south, Metal2
+     - chain n at x = 480 + 120n (in) and 6.72 um east of it (out)
    * - Supply
      - ``VDD``, ``VSS``
-     - TopMetal1 straps over the whole block
+     - TopMetal1
+     - vertical strap pairs over the whole block
+
+Apart from the scan chains, neighbouring pins of a group are 6.72 um apart. In revision B the south
+pins keep these x positions.
 
 The exact pin positions and layers are in the pin file of each revision. The function of every port
 is given in *Scan converter ports and registers*, section "Ports". Every output comes from a flop,

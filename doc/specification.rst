@@ -8,7 +8,10 @@ beam density with an edge-directed synthetic beam between every two acquired one
 output voxel a geometry unit finds the range, beam and plane that it came from. A trilinear
 interpolator then reads the eight neighbours and sends one 8-bit voxel per cycle. The block is built
 flat in IHP SG13G2, runs at 136.02 MHz on ``clk_core`` with a register ring on its own 25 MHz
-``clk_ring``, and has about 32,000 standard cells and 11 SRAMs.
+``clk_ring``. Synthesis maps it to 60,080 cells, the 11 SRAMs included, of which 10,597 are flops.
+That is almost twice the plan's estimate of about 32,000 cells, mostly because the two CORDICs take
+one iteration per stage and the lanes keep wide sample windows (run record *Synthesis with four and
+two lanes*).
 
 What is seen at the ports and in the registers, including all arithmetic, is given in *Scan
 converter ports and registers*. This document explains the design behind it and derives its sizes.
@@ -74,7 +77,7 @@ Units
    * - Unit
      - Modules
      - Job
-     - Cells (estimate)
+     - Cells (plan)
    * - Beam input
      - ``beam_input``
      - AXI4-Stream slave, input buffer, framing, tile sequencing, ``beam_tready``
@@ -108,6 +111,9 @@ Units
        ``synchronizer``, ``reset_synchronizer``
      - one kit cell or macro behind one interface each
      -
+
+The per-unit figures are the plan's estimates. Synthesis of the whole block gives 60,080 cells
+against their sum of about 32,000, and the geometry unit is the largest part.
 
 The SRAMs are eight two-port 256 x 32 banks (RM_IHPSG13_2P_256x32_c2_bm_bist), two single-port
 256 x 32 angle tables (RM_IHPSG13_1P_256x32_c2_bm_bist) and one single-port 64 x 64 neighbour store
@@ -400,8 +406,9 @@ Floorplan
 =========
 
 The die is an L in a 2:1 bounding box, whose north-east corner (40% of the width by half the height)
-is taken by the volume renderer. The figures below are the trial values. The outline is derived again
-at RTL freeze from the routed standard-cell area, at about 51.4% utilization.
+is taken by the volume renderer. The figures below are those of the trial placement (run
+placement_trial, run record *Trial placement with repair*). The outline is derived again at RTL
+freeze from the routed standard-cell area, at about 51.4% utilization.
 
 Size
 ----
@@ -433,31 +440,36 @@ Utilization is the standard-cell area (fill excluded) over the core area less th
      -
      - 919,599
 
-An L of height h in a 2:1 box has the area 2h^2 - 0.4h^2 = 1.6h^2. We estimate 0.66 mm2 of cells
-after synthesis and scan, and 0.76 mm2 after routing (buffers, clock tree and hold cells). At 52%
-that needs 1.46 mm2 beside the macros, so the core is 2.38 mm2 and h = 1220 um.
+An L of height h in a 2:1 box has the area 2h^2 - 0.4h^2 = 1.6h^2. The trial placement measured
+1.28 mm2 of standard cells after timing and electrical repair. At 52% that needs 2.46 mm2 beside the
+macros, so the core must be about 3.38 mm2 and h = 1453 um. We round h to whole steps of four rows
+(15.12 um, a whole number of 0.48 um sites), so that the inner corner lies on a row edge, which gives
+h = 1451.52 um. The notch width is then rounded to whole sites.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Trial value
+   * - Trial placement
      - Figure
    * - Bounding box
-     - 2440 x 1220 um
+     - 2903.04 x 1451.52 um
    * - Notch (north-east)
-     - 976 x 610 um
+     - 1161.12 x 725.76 um
    * - Inner corner
-     - (1464, 610)
-   * - L area
-     - 2,381,440 um2
+     - (1741.92, 725.76)
+   * - Core (L area)
+     - 3,371,126 um2
    * - Area for standard cells
-     - 1,461,841 um2
-   * - Utilization with 0.76 mm2 of cells
-     - 52.0%
+     - 2,451,527 um2
+   * - Standard-cell area after repair
+     - 1,278,626 um2
+   * - Utilization
+     - 52.2%
 
 At RTL freeze, h = sqrt((919,599 um2 + A / 0.514) / 1.6) with A the routed cell area, and the box is
-2h x h. With A = 0.76 mm2 this gives 2449 x 1224 um.
+2h x h, rounded as above. For example, A = 1.40 mm2 would give h = 1509 um, or 1512.0 um after
+rounding.
 
 Placement
 ---------
@@ -465,12 +477,15 @@ Placement
 The beam buffer sets the floorplan. Its SRAMs have all their pins on one long edge, on Metal2, and
 block Metal1 to Metal4, so Metal5 (horizontal) is the only signal layer over them. The eight banks
 are therefore turned on their side (R90 and R270), 137 um wide and 703 um tall, in four pairs whose
-pin edges face a vertical channel of 80 um. Neighbouring pairs abut back to back, since their outer
-long edges carry no pins. A pair with its channel is 2 x 136.97 + 80 = 354 um wide, and the four
-pairs take 1416 um of the 1464 um of the west part, from y = 130 um to y = 833 um. The pin edges keep
-a halo of 5 um, which leaves 70 um, or 18 rows, in each channel for the capture flops, the word
-select, the axial interpolation and the tie cells. The channels carry the vertical buses on Metal2
-and Metal4.
+pin edges face a vertical channel. Neighbouring pairs abut back to back, since their outer long edges
+carry no pins. The channel and the band of the ring node under the banks grow with the outline, from
+80 um and 22 rows at a height of 1220 um, and the channel is rounded to whole sites. At the trial
+outline the channel is 95.04 um, so a pair with its channel is 2 x 136.97 + 95.04 = 368.98 um wide.
+The four pairs take 1475.92 um of the 1741.92 um of the west part, from (170.96, 158.76) up to
+y = 861.59 um, and end one channel short of the notch edge, so that the voxel handshake pins there
+stay reachable and the gap holds a strap pair. The pin edges keep a halo of 5 um, which leaves 85 um
+in each channel for the capture flops, the word select, the axial interpolation and the tie cells.
+The channels carry the vertical buses on Metal2 and Metal4.
 
 Write data enter the channels from the line interpolator above, the voxel coordinates enter from
 below and climb to the read address pins in the middle of the edge, and the four axial results leave
@@ -482,24 +497,30 @@ at the bottom towards the trilinear interpolator at the inner corner.
 
    * - Region
      - Holds
-     - Density
-   * - North band, west part (about 380 um deep)
+     - Extent at the trial outline
+   * - North band, west part
      - beam input, line interpolator, neighbour store along the north edge
-     - 299,000 um2 of cells in about 497,000 um2, 60%
+     - y = 866.59 to 1451.52 um, about 968,000 um2 beside the store
    * - Bank channels
      - capture, word select, axial interpolation
-     - 10,000 to 13,200 um2 in 49,000 um2 per channel
-   * - Below the banks (y = 49 to 125 um)
+     - 85.04 x 702.83 um, about 59,800 um2 per channel
+   * - Below the banks
      - ring node, bank read control
-     - ring node 52,000 um2 in 111,000 um2, 47%
+     - y = 64.26 to 153.76 um, about 132,000 um2 under the bank block
    * - East part
      - angle tables, geometry unit, trilinear interpolator
-     - 278,000 um2 of cells in about 437,000 um2, 64%
+     - 1161.12 x 725.76 um, about 744,000 um2 beside the tables
 
-The cell areas use the average of 23.75 um2 per cell of the 0.76 mm2 estimate. The angle tables sit
-in the east part with their pin edges facing each other across the geometry unit, table 0 under the
-notch's south edge and table 1 above the strip. The trilinear interpolator lies under the notch's
-south edge beside the inner corner, next to the voxel pins.
+The trial placement fills the free core to 52.2% on average. Its global route still overflows (2,113
+in total), and nearly all of the overflowing routing cells lie over the banks, where Metal5 has no
+horizontal capacity left. The cause must be found before clock tree and routing.
+
+The neighbour store stands at (332.92, 1379.7) with its pins down towards the lanes. The angle tables
+sit at x = 2479.755 um in the east part with their pin edges facing each other across the geometry
+unit, table 0 (beam) at y = 601.02 um under the notch's south edge and table 1 (plane) at
+y = 90.72 um above the strip. The x of the store and of the tables puts the SRAMs' upright Metal4
+supply bars under the TopMetal1 strap pairs. The trilinear interpolator lies under the notch's south
+edge beside the inner corner, next to the voxel pins.
 
 Pins
 ----
@@ -522,10 +543,11 @@ so Metal5 stays free for signals over the macros.
 
 The static drop is at most 3% per rail, 32.4 mV at 1.08 V, measured from the block's TopMetal1 pins.
 Taking 60 mW at 1.08 V (56 mA) as a working figure until the workload run gives the power, a Metal1
-rail (0.44 um wide, 0.307 ohm/um) fed from straps 75.6 um apart drops under 0.1 mV, and a 2.2 um
+rail (0.44 um wide, 0.307 ohm/um) fed from straps 78.68 um apart drops under 0.1 mV, and a 2.2 um
 TopMetal1 strap (0.0095 ohm/um) fed every 200 um by the top's TopMetal2 drops well under 1 mV. The
-drop is thus set by the via stacks and by the local current of the SRAMs, and the grid script starts
-from a strap pitch of 75.6 um (20 rows). Sign-off measures the static drop with the workload's
+drop is thus set by the via stacks and by the local current of the SRAMs. The grid script places
+VDD and VSS straps in pairs 5.62 um apart at a pitch of 78.68 um (seven periods of the SRAMs' supply
+bars), so a pair lies in every bank channel. Sign-off measures the static drop with the workload's
 activity, and the pitch is tightened over the SRAMs if needed.
 
 Strip change
@@ -533,8 +555,8 @@ Strip change
 
 The strain-elastography engine to the south grows for the second stepping, so revision B gives up a
 strip along the whole south edge. The strip is the smallest whole number of rows that removes at
-least 7.0% of the area for standard cells. At the trial width one row is 2440 x 3.78 = 9,223 um2,
-which is 0.631% of 1,461,841 um2.
+least 7.0% of the area for standard cells. At the width of the trial placement one row is
+2903.04 x 3.78 = 10,973 um2, which is 0.448% of 2,451,527 um2.
 
 .. list-table::
    :header-rows: 1
@@ -543,18 +565,20 @@ which is 0.631% of 1,461,841 um2.
    * - Rows
      - Removed
      - Revision B utilization
-   * - 11
-     - 6.94%
+   * - 15
+     - 6.71%
      - short of 7.0%
-   * - 12
-     - 7.57%
-     - 51.4 / (1 - 0.0757) = 55.6% from 51.4%, or 56.3% from 52.0%
+   * - 16
+     - 7.16%
+     - 51.4 / (1 - 0.0716) = 55.4% from 51.4%, or 56.2% from 52.2%
 
-The strip is therefore 12 rows (45.36 um) at the trial size, and revision A is sized at about
-51.4% so that revision B stays at or below 56%. The 0.4 points left are about 5,300 um2 for the
-ECO's buffers. No macro and no clock gate may stand in the strip or in the row above it, so the CI
-floorplan check fails on a clock gate below y = 49.14 um, and macros with their halo start above
-y = 70 um.
+The strip is therefore 16 rows (60.48 um) at the trial outline. Revision B stays at or below 56% only
+while revision A is at most 56 x (1 - 0.0716) = 51.99%, so the trial placement's 52.2% would be too
+dense for the change, and revision A is sized at about 51.4% at freeze. The 0.6 points left in
+revision B are about 14,400 um2 for the ECO's buffers. The strip removes at least 7.0% at any outline,
+so 51.4% gives at most 55.3% whatever the outline at freeze. No macro and no clock gate may stand in
+the strip or in the row above it, so the CI floorplan check fails on a clock gate below y = 64.26 um
+(17 rows) and on a macro whose halo reaches below that line.
 
 The change is a script on revision A's routed database. It raises the south die and core edges,
 deletes the strip's rows and grid, legalizes the cells that stood there, moves the south pins up

@@ -19,7 +19,10 @@ yosys read_liberty -lib $cell_lib
 foreach lib $sram_libs { yosys read_liberty -lib $lib }
 
 # Elaborate
-yosys read_slang -f $file_list --top $top
+# LANES can be set for the trial count with two lanes; the design is built with four
+set parameters {}
+if {[info exists ::env(LANES)]} { lappend parameters -G LANES=$::env(LANES) }
+yosys read_slang -f $file_list --top $top {*}$parameters
 yosys hierarchy -check -top $top
 yosys synth -top $top -flatten -run :coarse
 yosys proc

@@ -16,18 +16,20 @@ ends at placement, and the open items are listed in signoff/pending.
 
 | Target (specification) | Required | Measured | Run |
 |---|---|---|---|
-| clk_core setup, slow corner, func | slack >= 0 at 7.352 ns | @WNS@ ns placed (ideal clocks, placement parasitics) | placement_trial |
-| Direction recurrence | <= 5.882 ns | @DIR@ | placement_trial |
+| clk_core setup, slow corner, func | slack >= 0 at 7.352 ns | +0.181 ns placed (ideal clocks, placement parasitics) | placement_trial |
+| Direction recurrence | <= 5.882 ns | +0.953 ns slack (5.88 ns bound) | placement_trial |
 | Throughput | >= 123 M voxels/s | 128.63 M voxels/s | bench `test=workload` |
-| Utilization, revision A | about 52% (51.4% at freeze) | @UTIL@ | placement_trial |
-| Standard cells | about 32,000 (ceiling 64,000) | @CELLS@ synthesized | placement_trial |
+| Utilization, revision A | about 52% (51.4% at freeze) | 52.2% placed (2903.04 x 1451.52 um L) | placement_trial |
+| Standard cells | about 32,000 (locked ceiling 64,000) | 60,080 synthesized (53,260 with two lanes) | placement_trial |
 | clk_ring, ports, hold, IR drop, DRC, LVS | per the specification | not measured yet (no routed layout) | |
 | Bench | every run passes | 11 of 11 runs pass | `signoff run --only design,bench` |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | passes (99.8% lines, 99.2% branches) | `signoff run --only coverage` |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | `signoff run --only mutants` |
+| Coverage | 90% lines and branches | 99.6% lines, 99.0% branches | `signoff run --only coverage` |
 
-Figures marked placed come from the trial placement before the clock tree and routing. They rest on the kit's
-Liberty views of the SRAMs and on placement-based wire estimates, so they are estimates.
+Figures marked placed come from the trial placement before the clock tree and routing, with ideal clocks. They
+rest on the kit's Liberty views of the SRAMs and on placement-based wire estimates, so they are estimates. Global
+routing of that placement still overflows (2,113 over the banks), which the first full pass must cure. The cell
+count is almost twice the plan's estimate (runs/synthesis_lanes.rst); the outline was sized from it.
 
 ## Layout of the repository
 
