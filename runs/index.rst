@@ -35,6 +35,15 @@ Hold and DRC are not measured before the clock tree and routing.
      - not measured
      - 1.28 (52.2%)
      - placement_trial.rst
+   * - congestion_banks
+     - global route of placement_trial, 2P masters as CORE for the route only
+     - +0.181 (placement)
+     - 0
+     - not measured
+     - 0
+     - not measured
+     - 1.28 (52.2%)
+     - congestion_banks.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two
