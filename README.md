@@ -28,7 +28,7 @@ ends at placement, and the open items are listed in signoff/pending.
 
 Figures marked placed come from the trial placement before the clock tree and routing, with ideal clocks. They
 rest on the kit's Liberty views of the SRAMs and on placement-based wire estimates, so they are estimates. Global
-routing of that placement still overflows (2,113 over the banks), which the first full pass must cure. The cell
+routing of that placement still overflows (2,113 over the banks); the cause is found (runs/congestion_banks.rst) and the fix goes into the first full pass. The cell
 count is almost twice the plan's estimate (runs/synthesis_lanes.rst); the outline was sized from it.
 
 ## Layout of the repository
