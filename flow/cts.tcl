@@ -188,6 +188,103 @@ foreach net [$block getNets] {
   }
   puts "clock net [$net getName]: [llength $loads] loads split over $groups buffers"
 }
+
+# Sinks on trunk nets
+# The builder can hang a register directly on a trunk net beside the next level's buffers. Such a
+# sink sees the trunk's long wire and broke the 150 ps clock slew at the typical corner, so it gets
+# a buffer of its own at the sinks' centre, which also brings its arrival closer to the leaves'.
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "NULL" || $buffers == 0 || [llength $sinks] == 0} continue
+  set leaf_net [new_clock_net "[$net getName]_sinks"]
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf_net
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  clock_buffer "[$net getName]_sink_buffer" sg13g2_buf_8 $net $leaf_net \
+    [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+  incr isolated [llength $sinks]
+}
+puts "clock sinks on trunk nets: $isolated moved behind buffers of their own"
+
+# Clock slew at the slow corner
+# The limit of 150 ps holds at every corner. A net whose loads see more than 130 ps at the slow corner
+# on placement's estimate (the extracted wires read up to 15 ps more) first gets an sg13g2_buf_16 as
+# its driver, then a repeater halfway to the loads that are over. A port gets its repeater beside the
+# pin, so the port's own wire stays short for the top's driver.
+set slew_target 0.130
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set repaired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set over {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[get_property $pin slew_max] > $slew_target} { lappend over $iterm }
+    }
+    if {[llength $over] == 0} continue
+    set driver_master [expr {$driver eq "NULL" ? "port" : [[[$driver getInst] getMaster] getName]}]
+    if {$driver_master eq "sg13g2_buf_8"} {
+      [$driver getInst] swapMaster $strong_buffer
+      incr repaired
+      continue
+    }
+    if {$driver_master ni {port sg13g2_buf_16}} continue
+    set x 0
+    set y 0
+    foreach iterm $over {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $over]}]
+    set y [expr {$y / [llength $over]}]
+    if {$driver eq "NULL"} {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set over [lmap iterm [$net getITerms] { set iterm }]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    set repeater_net [new_clock_net "[$net getName]_repeated_$pass"]
+    foreach iterm $over {
+      $iterm disconnect
+      $iterm connect $repeater_net
+    }
+    clock_buffer "[$net getName]_repeater_$pass" sg13g2_buf_16 $net $repeater_net $x $y
+    incr repaired
+  }
+  puts "clock slew, pass $pass: $repaired nets repaired"
+  if {$repaired == 0} break
+  legalize_above_strip
+}
 legalize_above_strip
 write_db $out/5_1_tree.odb
 

@@ -26,15 +26,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Clock buffers whose loads see over 0.17 ns of slew at the slow corner (about 135 ps at the typical
-# corner, under sign-off's 150 ps) become sg13g2_buf_16
+# Clock buffers whose loads see over 140 ps of slew at the slow corner become sg13g2_buf_16, so the
+# trees stay under the 150 ps limit at every corner
 set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set upsize {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] <= 0.17} continue
-  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $driver]]]]
-    if {$inst ne "NULL" && [[$inst getMaster] getName] eq "sg13g2_buf_8"} { dict set upsize [$inst getName] $inst }
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > 0.14 && $driver ne "NULL" && [[$driver getMaster] getName] eq "sg13g2_buf_8"} {
+    dict set upsize [$driver getName] $driver
   }
 }
 dict for {name inst} $upsize { $inst swapMaster $strong_buffer }

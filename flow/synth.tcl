@@ -28,6 +28,13 @@ yosys synth -top $top -flatten -run :coarse
 yosys proc
 yosys flatten
 
+# Register arrays such as the CORDIC stages become flops here, one word per element. Left to the
+# memory passes, the lateral CORDIC's y_q was widened to two words of 208 and 167 bits, and the flops
+# were named after those words, so that y_q[1][k] in the netlist held stage 8. The design has no
+# memory other than the SRAM macros.
+yosys memory_collect
+yosys memory_map
+
 # Each bank pair keeps its own pipeline registers. Flat synthesis would merge the four pairs' equal
 # copies into one flop, whose fan-out then crosses the whole bank block.
 yosys select -set pair_registers w:*.u_bank_pair.* %ci1 t:\$dff t:\$adff %u %i
