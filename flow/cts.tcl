@@ -190,9 +190,10 @@ foreach net [$block getNets] {
 }
 
 # Sinks on trunk nets
-# The builder can hang a register directly on a trunk net beside the next level's buffers. Such a
-# sink sees the trunk's long wire and broke the 150 ps clock slew at the typical corner, so it gets
-# a buffer of its own at the sinks' centre, which also brings its arrival closer to the leaves'.
+# The builder can hang registers directly on a trunk net beside the next level's buffers. Such a
+# sink sees the trunk's long wire and broke the 150 ps clock slew at the typical corner, so the
+# registers get a buffer of their own at their centre, which also brings their arrival closer to the
+# leaves'. Clock gates stay where they are, since their subtrees were balanced from there.
 set isolated 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -204,7 +205,7 @@ foreach net [$block getNets] {
       set driver $iterm
     } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
       incr buffers
-    } else {
+    } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
       lappend sinks $iterm
     }
   }
@@ -231,7 +232,7 @@ puts "clock sinks on trunk nets: $isolated moved behind buffers of their own"
 # its driver, then a repeater halfway to the loads that are over. A port gets its repeater beside the
 # pin, so the port's own wire stays short for the top's driver.
 set slew_target 0.130
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 6} {incr pass} {
   estimate_parasitics -placement
   set repaired 0
   foreach net [$block getNets] {

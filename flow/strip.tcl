@@ -1,0 +1,184 @@
+# Revision B: the south strip given up, as a change on revision A's routed database (STRIP_FROM)
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] outline.tcl]
+set out $::env(OUT_DIR)
+set reports $out/reports
+file mkdir $reports
+read_db $::env(STRIP_FROM)
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Strip depth
+# Measured again on revision A's rows: the smallest number of rows from the south edge whose sites
+# hold at least 7.0% of all row sites. Rows stop at the macros' halos, so this is the area for
+# standard cells.
+set row_step [expr {round($row_height * $micron)}]
+set row_area {}
+set total_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set area [expr {double([$box dx]) * [$box dy]}]
+  set index [expr {[$box yMin] / $row_step}]
+  if {![dict exists $row_area $index]} { dict set row_area $index 0.0 }
+  dict set row_area $index [expr {[dict get $row_area $index] + $area}]
+  set total_area [expr {$total_area + $area}]
+}
+set removed 0.0
+set strip_rows 0
+while {$removed < 0.07 * $total_area} {
+  set removed [expr {$removed + [dict get $row_area $strip_rows]}]
+  incr strip_rows
+}
+set strip_top [expr {$strip_rows * $row_step}]
+puts [format "strip: %d rows, %.2f um, %.3f%% of the area for standard cells" \
+  $strip_rows [expr {$strip_top / double($micron)}] [expr {100 * $removed / $total_area}]]
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] && [[$inst getBBox] yMin] < $strip_top} { error "macro [$inst getName] stands in the strip" }
+}
+
+# Fill goes and comes back at the end
+remove_fillers
+
+# Outline, rows and tracks
+# The south die and core edges rise by the strip, and every other coordinate stays, so macros, pins
+# and the grid above the strip keep their places. The rows are laid again from the new edge, which
+# is a row edge of revision A, and cut at the macros as before.
+set top [expr {$strip_top / double($micron)}]
+set outline [list 0 $top $width $top $width $corner_y $corner_x $corner_y $corner_x $height 0 $height]
+initialize_floorplan -site CoreSite -die_area $outline -core_area $outline
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Power grid
+# Rails, straps and via stacks of the strip go. Straps and the rail on the new edge keep their parts
+# above it, and a via stack that crosses the edge goes whole.
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box yMin] >= $strip_top} continue
+      if {![$box isVia] && [$box yMax] > $strip_top} {
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] $strip_top [$box xMax] [$box yMax] [$box getWireShapeType]
+      }
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+
+# Supply pins: every TopMetal1 strap, as in revision A
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set term [$block findBTerm $net_name]
+  foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+  set pin [odb::dbBPin_create $term]
+  $pin setPlacementStatus FIRM
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
+        odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+
+# South pins
+# Each moves up by the strip with its layer, size and x, so order and spacing stay.
+set south_pins {}
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  foreach pin [$term getBPins] {
+    set box [$pin getBBox]
+    if {[$box yMin] >= $strip_top} continue
+    set layer [[lindex [$pin getBoxes] 0] getTechLayer]
+    set size [list [expr {[$box dx] / double($micron)}] [expr {[$box dy] / double($micron)}]]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    set y [expr {([$box yMin] + [$box yMax] + 2 * $strip_top) / 2.0 / $micron}]
+    lappend south_pins [list [$term getName] [$layer getName] $x $y $size]
+  }
+}
+foreach pin $south_pins {
+  lassign $pin name layer x y size
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+}
+puts "strip: [llength $south_pins] south pins moved up by [expr {$strip_top / double($micron)}] um"
+
+# Cells of the strip
+# They move up by the strip's depth, keeping their order, and the legalizer finds each the nearest free
+# sites while every other cell stays locked. Under the banks the free sites can lie over 100 rows
+# away, beyond the legalizer's default reach. Clock gates and macros stand above the strip and stay.
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+  lassign [$inst getLocation] x y
+  if {$y < $strip_top} {
+    $inst setLocation $x [expr {$y + $strip_top}]
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {1000 200}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+set cells [llength [lmap inst [$block getInsts] { if {[$inst isBlock]} continue; set inst }]]
+puts [format "strip: %d of %d standard cells moved out of the strip (%.2f%%)" \
+  [llength $moved] $cells [expr {100.0 * [llength $moved] / $cells}]]
+
+# Touched nets
+# Nets of the moved cells and pins lose their wires, and so does every net with a pin within ten
+# rows of the new edge, since its wires can run through the strip. Each of them is disconnected and connected again at one pin inside the incremental global route, which marks
+# it for routing there.
+set touched {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach pin $south_pins {
+  set net [[$block findBTerm [lindex $pin 0]] getNet]
+  dict set touched [$net getName] $net
+}
+set reach [expr {$strip_top + 10 * $row_step}]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[[$net getTermBBox] yMin] < $reach} { dict set touched [$net getName] $net }
+}
+puts "strip: [dict size $touched] nets to route again"
+
+set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+global_route -start_incremental
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+$bank_master setType CORE
+global_route -end_incremental -congestion_report_file $reports/strip_congestion.rpt
+$bank_master setType BLOCK
+
+# Fill, detailed route and antenna rounds, as in revision A
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $reports/strip_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/strip_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_placement -verbose
+
+write_db $out/7_1_strip.odb
