@@ -1,7 +1,10 @@
 # Ports, derates and exceptions shared by both modes
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_ring}]
+# The hand-off timing models leave the clock ports undriven (timing_view, set by flow/views.tcl)
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_core clk_ring}]
+}
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports {rst_core_n rst_ring_n beam_tdata[*] beam_tvalid beam_tlast beam_tuser voxel_tready ring_in_data[*] ring_in_valid scan_en test_mode scan_in[*]}]
 set_load 0.020 [all_outputs]
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] load.tcl]
 set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
-read_db $out/6_3_eco.odb
+read_db $out/[expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "6_3_eco"}].odb
 set block [ord::get_db_block]
 
 # Antenna rules after detailed routing
@@ -22,10 +22,11 @@ write_verilog $out/final.v
 # Timing on extracted parasitics, func mode, both corners
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-# The kit's rules are nominal: capacitance times 1.12 at the slow corner and 0.88 at the fast one, as
-# sign-off takes them
+# The kit's rules are nominal: capacitance as extracted at the typical corner, times 1.12 at the slow
+# corner and 0.88 at the fast one, as sign-off takes them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/final_typ.spef
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $out/final_slow.spef
 adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
