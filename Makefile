@@ -1,16 +1,19 @@
 # scan_converter implementation flow
 
 BUILD := build/scan_converter
+BUILD_STRIP := build/scan_converter_strip
 SIGNOFF_CONFIG := signoff/scan_converter.toml
 RTL := $(shell cat rtl/files.f)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/interface.sdc
 OPENROAD := openroad -no_init -exit
+PYTHON_EXE ?= python3
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export OUT_DIR := $(BUILD)
 .DELETE_ON_ERROR:
 
-.PHONY: test model all synth floorplan pdn place cts groute route eco final gds scan-shift scan-shift-bad four-state utilization utilization-bad signoff picture-final congestion picture check-floorplan check-floorplan-bad early clean
+.PHONY: test model all synth floorplan pdn place cts groute route eco final gds scan-shift scan-shift-bad four-state utilization utilization-bad signoff picture-final congestion picture check-floorplan check-floorplan-bad early clean \
+  clock-tree clock-tree-bad strip strip-final strip-gds check-strip check-strip-bad utilization-strip scan-shift-strip clock-tree-strip picture-strip views
 
 all: place
 
@@ -93,9 +96,85 @@ utilization-bad: $(BUILD)/final.odb
 	! CHECK_DB=$(BUILD)/final.odb UTILIZATION_LIMIT=40 $(OPENROAD) scripts/utilization.tcl > $(BUILD)/utilization_bad.log 2>&1
 	grep -q "FAIL utilization .* is above 40%" $(BUILD)/utilization_bad.log
 
-# Sign-off of revision A and the project's own checks, from a clean checkout to GDS
-signoff: $(BUILD)/final.gds
+# Clock trees of the final database at each corner: slew at every tree pin, insertion delay, skew and
+# the SRAMs' early clock, against the specification's targets; and the same with a limit that must fail
+clock-tree: $(BUILD)/final.odb
+	for corner in slow typ fast; do CLOCK_CORNER=$$corner CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_tree.tcl 2>&1 \
+	  | tee $(BUILD)/clock_tree_$$corner.log | grep -E "^(FAIL|slow|typ|fast|clock trees)" || exit 1; done
+
+clock-tree-bad: $(BUILD)/final.odb
+	! CLOCK_CORNER=slow CLOCK_SLEW_LIMIT=0.050 CLOCK_SPEF=$(BUILD)/clock_tree_slow.spef CHECK_DB=$(BUILD)/final.odb \
+	  $(OPENROAD) scripts/clock_tree.tcl > $(BUILD)/clock_tree_bad.log 2>&1
+	grep -q "FAIL slow func: .* clock-tree pins over the slew limit" $(BUILD)/clock_tree_bad.log
+
+# Sign-off of both revisions, their views and the project's own checks, from a clean checkout to GDS
+signoff: $(BUILD)/final.gds $(BUILD_STRIP)/final.gds views
 	bash scripts/signoff_checks.sh
+
+# Revision B: the south strip given up, as a change on revision A's final database
+strip: $(BUILD_STRIP)/7_1_strip.odb
+$(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/outline.tcl
+	mkdir -p $(BUILD_STRIP)
+	OUT_DIR=$(BUILD_STRIP) STRIP_FROM=$(BUILD)/final.odb $(OPENROAD) flow/strip.tcl 2>&1 | tee $(BUILD_STRIP)/7_1_strip.log
+
+# Timing and electrical repair of revision B by buffering and sizing, as in revision A's ECO rounds
+$(BUILD_STRIP)/7_2_eco.odb: $(BUILD_STRIP)/7_1_strip.odb flow/eco_extract.tcl flow/eco.tcl $(CONSTRAINTS)
+	OUT_DIR=$(BUILD_STRIP) ECO_IN=7_1_strip $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD_STRIP)/7_2_eco_extract.log
+	OUT_DIR=$(BUILD_STRIP) ECO_IN=7_1_strip ECO_OUT=7_2_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_STRIP)/7_2_eco.log
+
+strip-final: $(BUILD_STRIP)/final.odb
+$(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_2_eco.odb flow/final.tcl $(CONSTRAINTS)
+	OUT_DIR=$(BUILD_STRIP) FINAL_IN=7_2_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_STRIP)/final.log
+
+strip-gds: $(BUILD_STRIP)/final.gds
+$(BUILD_STRIP)/final.gds: $(BUILD_STRIP)/final.odb flow/stream.sh
+	flow/stream.sh $(BUILD_STRIP)
+
+# Strip change targets against revision A, and the same on a damaged copy that must fail
+check-strip: $(BUILD_STRIP)/final.odb
+	CHECK_DB=$(BUILD_STRIP)/final.odb REFERENCE_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_strip.tcl
+
+check-strip-bad: $(BUILD_STRIP)/final.odb
+	! CHECK_DB=$(BUILD_STRIP)/final.odb REFERENCE_DB=$(BUILD)/final.odb CHECK_DAMAGE=tests/cases/strip_bad/damage.tcl \
+	  $(OPENROAD) scripts/check_strip.tcl > $(BUILD_STRIP)/check_strip_bad.log 2>&1
+	grep -q "FAIL .* changed its master, place or orientation" $(BUILD_STRIP)/check_strip_bad.log
+	grep -q "FAIL pin clk_core changed" $(BUILD_STRIP)/check_strip_bad.log
+
+utilization-strip: $(BUILD_STRIP)/final.odb
+	CHECK_DB=$(BUILD_STRIP)/final.odb UTILIZATION_LIMIT=56 $(OPENROAD) scripts/utilization.tcl
+
+scan-shift-strip: $(BUILD_STRIP)/final.odb
+	SCAN_SHIFT_OUT=build/scan_shift_strip bash scripts/scan_shift.sh $(BUILD_STRIP)/final.odb $(BUILD)/scan_chains.txt
+
+clock-tree-strip: $(BUILD_STRIP)/final.odb
+	for corner in slow typ fast; do CLOCK_CORNER=$$corner CHECK_DB=$(BUILD_STRIP)/final.odb $(OPENROAD) scripts/clock_tree.tcl 2>&1 \
+	  | tee $(BUILD_STRIP)/clock_tree_$$corner.log | grep -E "^(FAIL|slow|typ|fast|clock trees)" || exit 1; done
+
+picture-strip: $(BUILD_STRIP)/final.png
+$(BUILD_STRIP)/final.png: $(BUILD_STRIP)/final.odb flow/picture.tcl flow/picture.py
+	OUT_DIR=$(BUILD_STRIP) PICTURE_STAGE=final $(OPENROAD) flow/picture.tcl
+	klayout -b -r flow/picture.py -rd boxes=$(BUILD_STRIP)/final_boxes.txt -rd png=$@
+
+# Hand-off views of both revisions: Liberty at each corner (a session each), LEF abstract, pin file and
+# the resolved SDC of each mode; GDS, netlist and SPEF are the final stage's own files
+VIEW_FILES := $(foreach rev,scan_converter scan_converter_strip,$(foreach corner,slow typ fast,build/$(rev)/views/$(rev)_$(corner).lib) \
+  build/$(rev)/views/$(rev).lef build/$(rev)/views/$(rev).pins)
+views: $(VIEW_FILES)
+
+# $(1): build folder, $(2): revision name
+define view_rules
+$(1)/views/$(2)_slow.lib $(1)/views/$(2).pins &: $(1)/final.odb flow/views.tcl flow/outline.tcl $(CONSTRAINTS)
+	OUT_DIR=$(1) VIEW_NAME=$(2) VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(1)/views_slow.log 2>&1
+	OUT_DIR=$(1) VIEW_NAME=$(2) VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(1)/views_shift.log 2>&1
+
+$(1)/views/$(2)_%.lib: $(1)/final.odb flow/views.tcl flow/outline.tcl $(CONSTRAINTS)
+	OUT_DIR=$(1) VIEW_NAME=$(2) VIEW_CORNER=$$* VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(1)/views_$$*.log 2>&1
+
+$(1)/views/$(2).lef: $(1)/views/$(2).pins flow/abstract.py
+	$(PYTHON_EXE) flow/abstract.py $$< $$@
+endef
+$(eval $(call view_rules,$(BUILD),scan_converter))
+$(eval $(call view_rules,$(BUILD_STRIP),scan_converter_strip))
 
 # Global route of the placed design: overflow per layer
 congestion: $(BUILD)/4_congestion.log

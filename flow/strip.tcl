@@ -38,6 +38,20 @@ foreach inst [$block getInsts] {
   if {[$inst isBlock] && [[$inst getBBox] yMin] < $strip_top} { error "macro [$inst getName] stands in the strip" }
 }
 
+# Strap ends on revision A's edge, for the new one
+set old_edge [[$block getDieArea] yMin]
+set edge_band [expr {round(1.0 * $micron)}]
+set strap_start {}
+foreach net_name {VDD VSS} {
+  set lowest {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} { lappend lowest [$box yMin] }
+    }
+  }
+  dict set strap_start $net_name [expr {$strip_top + [tcl::mathfunc::min {*}$lowest] - $old_edge}]
+}
+
 # Fill goes and comes back at the end
 remove_fillers
 
@@ -56,14 +70,15 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # Power grid
-# Rails, straps and via stacks of the strip go. Straps and the rail on the new edge keep their parts
-# above it, and a via stack that crosses the edge goes whole.
+# Rails, straps and via stacks of the strip go. The rail on the new edge and its via stacks stay whole,
+# reaching below the edge as the rail on revision A's edge does, and each strap starts as far from
+# the new edge as that net's straps started from revision A's edge.
 foreach net_name {VDD VSS} {
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
-      if {[$box yMin] >= $strip_top} continue
+      if {[$box yMax] > $strip_top && [$box yMin] >= $strip_top - $edge_band} continue
       if {![$box isVia] && [$box yMax] > $strip_top} {
-        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] $strip_top [$box xMax] [$box yMax] [$box getWireShapeType]
+        odb::dbSBox_create $wire [$box getTechLayer] [$box xMin] [dict get $strap_start $net_name] [$box xMax] [$box yMax] [$box getWireShapeType]
       }
       odb::dbSBox_destroy $box
     }

@@ -8,6 +8,7 @@ set limits [dict create \
   fast {rc 0.88 slew 0.150 skew 0.25 lead 0.35}]
 if {![dict exists $limits $corner]} { error "unknown corner $corner" }
 set target [dict get $limits $corner]
+if {[info exists ::env(CLOCK_SLEW_LIMIT)]} { dict set target slew $::env(CLOCK_SLEW_LIMIT) }
 set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 

@@ -1,4 +1,4 @@
-include = "signoff/scan_converter.limits.toml"
+include = ["signoff/scan_converter.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -84,3 +84,24 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
+
+# Hand-off views, committed in views/ and written again by make views
+[[rebuilt]]
+built = "build/scan_converter/views/scan_converter.lef"
+committed = "views/scan_converter.lef"
+
+[[rebuilt]]
+built = "build/scan_converter/views/scan_converter.pins"
+committed = "views/scan_converter.pins"
+
+[[rebuilt]]
+built = "build/scan_converter/views/scan_converter_slow.lib"
+committed = "views/scan_converter_slow.lib"
+
+[[rebuilt]]
+built = "build/scan_converter/views/scan_converter_typ.lib"
+committed = "views/scan_converter_typ.lib"
+
+[[rebuilt]]
+built = "build/scan_converter/views/scan_converter_fast.lib"
+committed = "views/scan_converter_fast.lib"
