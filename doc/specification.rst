@@ -393,6 +393,45 @@ given and derived in *Scan converter ports and registers*, section "Resets". The
 take their reset synchronously so that an asynchronous reset cannot cut an access short, and the
 valid bits that qualify the datapath clear asynchronously.
 
+Clock trees
+-----------
+
+Each clock pin drives a tree of sg13g2_buf_8 and sg13g2_buf_16 with at most 8 loads per buffer, the
+kit's fanout limit. The register trees are built by the tree builder and then finished by the
+clock-tree stage: registers that the builder hung on a trunk net get a leaf buffer of their own,
+and every net whose loads would see more than 130 ps of slew at the slow corner gets a stronger
+driver or a repeater. The SRAM clock pins have a tree of their own from ``clk_core`` (see "SRAM
+timing").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure, both modes
+     - Slow
+     - Typical
+     - Fast
+   * - Slew at every pin of the trees (buffers, gates, registers, SRAMs)
+     - 150 ps
+     - 150 ps
+     - 150 ps
+   * - Skew among the registers of one clock
+     - 0.60 ns
+     - 0.45 ns
+     - 0.35 ns
+   * - SRAM clock pin ahead of every register that drives the SRAM
+     - 0.90 ns
+     - reported
+     - 0.35 ns
+
+The register-to-register paths are timed on the built trees, so skew enters the timing derivation
+only at the ports and at the SRAMs. The port budgets count from the registers' mean clock arrival,
+and a port register lies at most half the skew from it, which keeps it within sign-off's port skew
+of 0.5 ns at every corner. The SRAM lead is the input hold derived in "SRAM timing", and it is
+checked against each SRAM's own driving registers rather than the mean. The figures are measured
+by scripts/clock_tree.tcl on the final database of each revision, with parasitics extracted as
+sign-off extracts them.
+
 Clock gating and scan
 =====================
 

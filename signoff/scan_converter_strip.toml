@@ -23,6 +23,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
+# The status counters' carry from the low into the high half needs 65,537 incomplete tiles, about
+# 37 M cycles (140 s), so that run stands apart from the short bench runs.
+[[extra_bench]]
+top = "scan_converter_tb"
+files = ["tb/scan_converter_tb.sv"]
+plusargs = ["+test=incomplete_wrap"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
