@@ -56,11 +56,11 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 # Timing and electrical ECO on the routed database
 eco: $(BUILD)/6_3_eco.odb
 # Two rounds: the second one's margins cover what sign-off still found after the first
-$(BUILD)/6_2_eco.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl $(CONSTRAINTS)
+$(BUILD)/6_2_eco.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl $(CONSTRAINTS)
 	ECO_IN=6_route $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_2_eco_extract.log
 	ECO_IN=6_route ECO_OUT=6_2_eco ECO_MARGIN_PCT=15 ECO_SETUP_MARGIN=0.1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_2_eco.log
 
-$(BUILD)/6_3_eco.odb: $(BUILD)/6_2_eco.odb flow/eco_extract.tcl flow/eco.tcl $(CONSTRAINTS)
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_2_eco.odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl $(CONSTRAINTS)
 	ECO_IN=6_2_eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_3_eco_extract.log
 	ECO_IN=6_2_eco ECO_OUT=6_3_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_3_eco.log
 
@@ -113,12 +113,12 @@ signoff: $(BUILD)/final.gds $(BUILD_STRIP)/final.gds views
 
 # Revision B: the south strip given up, as a change on revision A's final database
 strip: $(BUILD_STRIP)/7_1_strip.odb
-$(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/outline.tcl
+$(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/bank_routing.tcl flow/outline.tcl
 	mkdir -p $(BUILD_STRIP)
 	OUT_DIR=$(BUILD_STRIP) STRIP_FROM=$(BUILD)/final.odb $(OPENROAD) flow/strip.tcl 2>&1 | tee $(BUILD_STRIP)/7_1_strip.log
 
 # Timing and electrical repair of revision B by buffering and sizing, as in revision A's ECO rounds
-$(BUILD_STRIP)/7_2_eco.odb: $(BUILD_STRIP)/7_1_strip.odb flow/eco_extract.tcl flow/eco.tcl $(CONSTRAINTS)
+$(BUILD_STRIP)/7_2_eco.odb: $(BUILD_STRIP)/7_1_strip.odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl $(CONSTRAINTS)
 	OUT_DIR=$(BUILD_STRIP) ECO_IN=7_1_strip $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD_STRIP)/7_2_eco_extract.log
 	OUT_DIR=$(BUILD_STRIP) ECO_IN=7_1_strip ECO_OUT=7_2_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_STRIP)/7_2_eco.log
 

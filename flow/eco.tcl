@@ -52,6 +52,8 @@ puts "eco: [dict size $upsize] clock buffers become sg13g2_buf_16"
 # Repair: electrical limits and setup in func with the round's margins (ECO_MARGIN_PCT, ECO_SETUP_MARGIN),
 # hold in func with the scan paths freed, then hold in shift for the scan ports
 remove_fillers
+source [file join [file dirname [info script]] bank_routing.tcl]
+open_banks_for_global_route
 global_route -start_incremental
 set test_inputs [get_ports {scan_en scan_in[*]}]
 unset_case_analysis $test_inputs
@@ -95,10 +97,8 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-$bank_master setType CORE
 global_route -end_incremental -congestion_report_file $reports/${stage_out}_congestion.rpt
-$bank_master setType BLOCK
+close_banks
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -147,43 +147,28 @@ set cells [llength [lmap inst [$block getInsts] { if {[$inst isBlock]} continue;
 puts [format "strip: %d of %d standard cells moved out of the strip (%.2f%%)" \
   [llength $moved] $cells [expr {100.0 * [llength $moved] / $cells}]]
 
-# Touched nets
-# Nets of the moved cells and pins lose their wires, and so does every net with a pin within ten
-# rows of the new edge, since its wires can run through the strip. Each of them is disconnected and connected again at one pin inside the incremental global route, which marks
-# it for routing there.
-set touched {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-foreach pin $south_pins {
-  set net [[$block findBTerm [lindex $pin 0]] getNet]
-  dict set touched [$net getName] $net
-}
-set reach [expr {$strip_top + 10 * $row_step}]
+# Routing
+# Every signal net is routed again from a new global route. Rerouting only the nets of the moved cells
+# and pins was tried first (run strip_trial): the moved cells land on the wires of nets that pass over
+# their new sites, and the detailed router's first pass had done 30% in 20 minutes with 14,567
+# violations, against under 5 minutes for the whole block from new guides. The settings are revision A's.
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[[$net getTermBBox] yMin] < $reach} { dict set touched [$net getName] $net }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "strip: [dict size $touched] nets to route again"
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+source [file join [file dirname [info script]] bank_routing.tcl]
+open_banks_for_global_route
+# Under the banks the strip takes 16 of the ring node's 42 rows, and its cells crowd the 26 rows that
+# are left. The trial's global route kept 99 overflows there, one track each (Metal3 to Metal5), which
+# the detailed router absorbs.
+global_route -congestion_report_file $reports/strip_congestion.rpt -verbose -allow_congestion
+close_banks
 
-set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-global_route -start_incremental
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-$bank_master setType CORE
-global_route -end_incremental -congestion_report_file $reports/strip_congestion.rpt
-$bank_master setType BLOCK
-
-# Fill, detailed route and antenna rounds, as in revision A
+# Fill, detailed route and antenna rounds, as in revision A. Diodes come only after the detailed
+# route here: on the global routes each diode's incremental route ran the overflow iterations again.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $reports/strip_drc.rpt -droute_end_iter 64 -verbose 1

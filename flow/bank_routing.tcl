@@ -1,0 +1,28 @@
+# Global-route view of the beam buffer banks for the ECO and strip stages
+# The global router takes a CLASS BLOCK macro as closed on every layer, Metal5 included, so the 2P
+# master is a core cell while it routes. The banks close Metal1 to Metal4, and the via stacks from
+# their supply bars up to the TopMetal1 straps take part of Metal5, so those layers lose that
+# capacity over each bank, inside a margin that keeps the pin edge open. Without this the global
+# router planned Metal3 and Metal4 over the banks, and the detailed router went round them: 67 nets
+# over 0.3 pF after the route of run closure, 694 fF on a two-pin net with 384 um between its pins.
+proc open_banks_for_global_route {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set margin [expr {10 * $micron}]
+  set master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
+  $master setType CORE
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set box [$inst getBBox]
+    set region [list [expr {([$box xMin] + $margin) / double($micron)}] [expr {([$box yMin] + $margin) / double($micron)}] \
+      [expr {([$box xMax] - $margin) / double($micron)}] [expr {([$box yMax] - $margin) / double($micron)}]]
+    foreach layer {Metal2 Metal3 Metal4} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+    }
+    set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.3
+  }
+}
+
+proc close_banks {} {
+  [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] setType BLOCK
+}
