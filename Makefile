@@ -12,7 +12,7 @@ SHELL := /bin/bash
 export OUT_DIR := $(BUILD)
 .DELETE_ON_ERROR:
 
-.PHONY: test model all synth floorplan pdn place cts groute route eco final gds scan-shift scan-shift-bad four-state utilization utilization-bad signoff picture-final congestion picture check-floorplan check-floorplan-bad early clean \
+.PHONY: test model all synth floorplan pdn place cts groute route eco final gds scan-shift scan-shift-bad four-state four-state-bad utilization utilization-bad signoff picture-final congestion picture check-floorplan check-floorplan-bad early clean \
   clock-tree clock-tree-bad strip strip-final strip-gds check-strip check-strip-bad utilization-strip scan-shift-strip clock-tree-strip picture-strip views
 
 all: place
@@ -86,6 +86,11 @@ scan-shift-bad: $(BUILD)/final.odb
 # Four-state simulation: no control output unknown after reset
 four-state:
 	tb/four_state/run.sh
+
+# Without the core reset the control outputs stay unknown, and the run must say so
+four-state-bad:
+	! tb/four_state/run.sh -DSKIP_CORE_RESET > build/four_state_bad.log 2>&1
+	grep -q "unknown" build/four_state_bad.log
 
 # Utilization of the routed database: standard-cell area, fill excluded, over core minus macros
 utilization: $(BUILD)/final.odb

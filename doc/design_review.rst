@@ -8,12 +8,12 @@ each finding below (DR) is one that they could show with a failing case. The ref
 converter specification* and *Scan converter ports and registers* went through a second review of
 the same kind, whose findings are SR-1 to SR-6.
 
-The testbench runs are named as in the testbench, and all eleven of them pass. The model checks
-are those of the reference model, and they pass too, as do the mutation and coverage checks of the
-bench. The layout findings are covered by the outline derivation, the CI floorplan check and the
-trial placement (run placement_trial, run record *Trial placement with repair*), which stops at
-global routing. Clock tree, detailed routing and sign-off have not been run, so every check that
-needs them is still open.
+The testbench runs are named as in the testbench (tests of design.json and the extra bench run
+``incomplete_wrap``), and all of them pass. The model checks are those of the reference model.
+The layout findings name the runs in runs/ that cover them: the trial placement (run
+placement_trial), the two full passes of revision A (runs first_pass and second_pass), the rebuild
+from a clean checkout that closed revision A (run closure), and the strip change (runs strip_trial
+and strip). SR-1 remains open.
 
 .. list-table::
    :header-rows: 1

@@ -12,32 +12,37 @@ Outline
 =======
 
 The outline was derived at RTL freeze from the routed area (see *Scan converter specification*,
-section "Size") and stays. Coordinates are the block's own, with the origin at the south-west corner
-of revision A.
+section "Size"). Both revisions use the same coordinates, with the origin at the south-west corner
+of revision A, so that everything that revision B keeps has the same coordinates in both. The LEF
+abstract of each revision gives the L as an OVERLAP polygon and obstructs Metal1 to Metal5 over it,
+but for a window around each signal pin. The notch holds no obstruction.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
    * - Item
      - Revision A
      - Revision B
+   * - Outline corners (um), counter-clockwise from the south-west
+     - (0, 0), (2933.28, 0), (2933.28, 733.32), (1760.16, 733.32), (1760.16, 1466.64), (0, 1466.64)
+     - (0, 60.48), (2933.28, 60.48), then as revision A
    * - Bounding box
-     - (0, 0) to (2933.28, 1466.64) um
-     - (0, 60.48) to (2933.28, 1466.64) um
-   * - Notch
+     - 2933.28 x 1466.64 um, 4,302,066 um2
+     - 2933.28 x 1406.16 um, 4,124,661 um2
+   * - Notch (renderer)
      - (1760.16, 733.32) to (2933.28, 1466.64) um
      - same
    * - South strip given up
      -
-     - 16 rows, 60.48 um
-   * - Macros, clock gates, pins on other edges
-     -
-     - unchanged in place
+     - 16 rows, 60.48 um (y = 0 to 60.48)
+   * - LEF origin
+     - (0, 0), FOREIGN at (0, 0)
+     - (0, 60.48) of the block's coordinates, FOREIGN at (0, -60.48)
 
-Revision B keeps every pin on the west, north, east and notch edges in place. The south pins keep
-their order and spacing and move up with the edge, so the top aligns revision B on its west and
-north edges.
+Macros, clock gates and every pin on the west, north, east and notch edges stand in the same place
+in both revisions. The south pins keep their order, layer, size and x, and rise with the edge, so
+the top aligns revision B on its west and north edges.
 
 Pins
 ====
@@ -48,18 +53,18 @@ Pins
 
    * - Group
      - Ports
-     - Side and layer
-     - Position in revision A (um)
+     - Edge and layer
+     - Position (um)
    * - Core clock and reset
      - ``clk_core``, ``rst_core_n``
      - west, Metal3
      - y = 1036.56 and 1043.28
    * - Beam
-     - ``beam_tdata[31:0]``, ``beam_tvalid``, ``beam_tlast``, ``beam_tuser``, ``beam_tready``
+     - ``beam_tvalid``, ``beam_tuser``, ``beam_tlast``, ``beam_tready``, ``beam_tdata[0]`` to ``[31]``
      - west, Metal3
-     - y = 1050.00 to 1285.20
+     - y = 1050.00 to 1285.20, in that order
    * - Voxel data
-     - ``voxel_tdata[7:0]``
+     - ``voxel_tdata[0]`` to ``[7]``
      - south-facing notch edge, Metal2
      - x = 1780.32 to 1827.36 at y = 733.32
    * - Voxel handshake
@@ -71,28 +76,32 @@ Pins
      - south, Metal2
      - x = 200.16 and 206.88
    * - Ring
-     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_out_valid``, ``ring_out_data[7:0]``
+     - ``ring_in_valid``, ``ring_in_data[0]`` to ``[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to ``[7]``
      - south, Metal2
-     - x = 213.6 to 327.84
+     - x = 213.60 to 327.84, in that order
    * - Test control
      - ``scan_en``, ``test_mode``
      - south, Metal2
      - x = 334.56 and 341.28
    * - Scan chains
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_in[n]``, ``scan_out[n]``
      - south, Metal2
-     - chain n at x = 480 + 120n (in) and 6.72 um east of it (out)
+     - x = 480 + 120n (in), 6.72 um east of it (out)
    * - Supply
      - ``VDD``, ``VSS``
      - TopMetal1
-     - vertical strap pairs over the whole block
+     - vertical straps 2.2 um wide, VDD at x = 34.0 + 78.68k, VSS 5.62 um east of each
 
-Apart from the scan chains, neighbouring pins of a group are 6.72 um apart. In revision B the south
-pins keep these x positions.
+Signal pins are 0.2 x 1.0 um (Metal2) or 1.0 x 0.2 um (Metal3), inside the edge, and neighbouring
+pins of a group are 6.72 um apart. The south pins stand at y = 0 in revision A and at y = 60.48 in
+revision B. The straps run over the whole height of the west arm and up to the notch in the east,
+and the lowest via stack of revision B sits on its new edge.
 
-The exact pin positions and layers are in the pin file of each revision. The function of every port
-is given in *Scan converter ports and registers*, section "Ports". Every output comes from a flop,
-and no input reaches an output through logic alone, so the top never sees a path through the block.
+Every pin shape of each revision is listed in its pin file (views/scan_converter.pins and
+views/scan_converter_strip.pins: name, direction, use, edge, layer and box). The function of every
+port is given in *Scan converter ports and registers*, section "Ports". Every output comes from a
+flop, and no input reaches an output through logic alone, so the top never sees a path through the
+block.
 
 Clocks
 ======
@@ -111,9 +120,13 @@ Clocks
      - 25 MHz (40 ns)
      - asynchronous to ``clk_core``, 40 ns in scan shift
 
-The block has its own clock trees from the two clock pins, and the Liberty timing model gives their
-insertion delay for the top's balancing. The two clocks need no phase relation. Both must run while
-either reset is asserted.
+The block has its own clock trees from the two clock pins. The top balances its registers against
+the clock arrival at the block's registers, which the table gives for each corner as measured on
+the final databases with extracted parasitics (run TBD_RUN, scripts/clock_tree.tcl). The Liberty
+timing models hold the same latencies in their arcs. The two clocks need no phase relation, and
+both must run while either reset is asserted.
+
+TBD_LATENCY_TABLE
 
 Resets
 ======
@@ -170,29 +183,51 @@ that switches has a buffer of its own at the pin.
 Power
 =====
 
-The supply pins are the block's TopMetal1 straps, which run vertically over the whole block. The top
-joins them with its TopMetal2 straps wherever they cross. The block draws nothing on TopMetal2, so
-the top owns that layer over the block. Where the top's TopMetal2 lines are wider than 5 um and run
-side by side for more than 50 um, they must keep 5 um apart (the kit's TM2.bR), in straps and rings
-too.
+The supply pins are the block's TopMetal1 straps, in VDD and VSS pairs at a pitch of 78.68 um. The
+top joins them from TopMetal2, which it owns over the block, since the block draws nothing on that
+layer. The block's sign-off feeds its grid only where such straps cross its pins, at the points
+that scripts/power_sources.py lists, for this arrangement:
 
-The block holds its static drop within 3% per rail (32.4 mV at 1.08 V), measured from its TopMetal1
-pins. The top's drop to those pins adds to this, so the top's grid must keep the sum within the
-chip's budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - TopMetal2 strap
+     - Position
+   * - VDD, 10 um wide, horizontal
+     - centred at y = 75 + 150k um (k = 0 to 9 over the west arm, 0 to 4 under the notch)
+   * - VSS, 10 um wide, horizontal
+     - centred 15 um above each VDD strap, so the pair keeps 5 um of space
+
+Because both straps are wider than 5 um and run side by side for the whole width, they must stay
+at least 5 um apart (the kit's TM2.bR), as this arrangement does, and so must any other TopMetal2
+line wider than 5 um that runs beside them for over 50 um, rings included.
+
+TBD_IR_TABLE
 
 What the top provides
 =====================
 
 * ``clk_core`` at 136.02 MHz and ``clk_ring`` at 25 MHz, running during resets, and both at 40 ns
   in scan shift.
-* ``rst_core_n`` and ``rst_ring_n``, each low for at least 200 ns.
+* ``rst_core_n`` and ``rst_ring_n``, each low for at least 200 ns, alone or together and released in
+  any order.
+* ``scan_en`` = 0, ``test_mode`` = 0 and every ``scan_in[n]`` = 0 in functional operation. The
+  functional constraints hold them there, and ``scan_en`` = 1 would let every clock gate pass.
 * The DMA on the beam port, sending tiles as specified, with the port budget above.
 * The renderer on the voxel port, abutting the notch edges.
 * The ring neighbours on ``ring_in_*`` and ``ring_out_*``, and a host that uses node id 0x21 unless
   the top sets ``RING_NODE_ID`` otherwise.
-* TopMetal2 supply straps crossing the block's TopMetal1 straps, at a pitch that keeps the chip's
-  drop budget.
-* ``scan_en`` and ``test_mode`` at 0 in functional mode, and the scan pins to the tester.
+* TopMetal2 supply straps crossing the block's TopMetal1 straps as above, or denser.
+
+SRAM tie-offs
+=============
+
+The eleven SRAMs are driven only from inside the block. Their BIST inputs (``*_BIST_EN``,
+``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``, ``*_BIST_ADDR``, ``*_BIST_DIN``,
+``*_BIST_BM``) are tied to 0, their bit masks (``*_BM``) to all ones and their ``*_DLY`` pins to 1,
+as the kit's datasheet asks. The 2P banks write only on port A and read only on port B, so
+``A_REN`` and ``B_WEN`` are tied to 0. The top sees none of these pins.
 
 Scan
 ====
@@ -209,7 +244,40 @@ flow).
 Hand-off
 ========
 
-Each revision is handed off as GDS, a LEF abstract, a Liberty timing model, the netlist, SPEF, the
-SDC of each mode and the pin file. The timing model is made from the routed database at the slow
-and fast corners. Figures that rest on the kit's SRAM models before layout are marked as estimates
-in the run records.
+Each revision is handed off as the files below. ``make views`` writes them from the final database,
+each Liberty model in a session of its own with only its corner loaded and with the clock ports
+undriven, so that the model's arcs hold no driving cell of the block's own constraints. The LEF,
+Liberty and pin files are committed in views/ and sign-off compares them with the rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - View
+     - Revision A
+     - Revision B
+   * - GDS
+     - build/scan_converter/final.gds
+     - build/scan_converter_strip/final.gds
+   * - LEF abstract
+     - views/scan_converter.lef
+     - views/scan_converter_strip.lef
+   * - Liberty (slow, typical, fast)
+     - views/scan_converter_{slow,typ,fast}.lib
+     - views/scan_converter_strip_{slow,typ,fast}.lib
+   * - Pin file
+     - views/scan_converter.pins
+     - views/scan_converter_strip.pins
+   * - Netlist
+     - build/scan_converter/final.v
+     - build/scan_converter_strip/final.v
+   * - SPEF (slow, typical, fast)
+     - build/scan_converter/final_{slow,typ,fast}.spef
+     - build/scan_converter_strip/final_{slow,typ,fast}.spef
+   * - SDC, func and shift
+     - build/scan_converter/views/scan_converter_{func,shift}.sdc
+     - build/scan_converter_strip/views/scan_converter_strip_{func,shift}.sdc
+
+The SDC files are the block's constraints with every port budget resolved against the routed clock
+trees. Both revisions share the cell name ``scan_converter``. The SRAMs are timed by the kit's
+Liberty views at each of the three corners.

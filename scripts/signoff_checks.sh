@@ -17,6 +17,7 @@ revision_b=$!
 step scan_shift make scan-shift
 step scan_shift_bad make scan-shift-bad
 step four_state make four-state
+step four_state_bad make four-state-bad
 step utilization make utilization
 step utilization_bad make utilization-bad
 step floorplan env CHECK_DB=build/scan_converter/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
