@@ -5,12 +5,13 @@
 # capacity over each bank, inside a margin that keeps the pin edge open. Without this the global
 # router planned Metal3 and Metal4 over the banks, and the detailed router went round them: 67 nets
 # over 0.3 pF after the route of run closure, 694 fF on a two-pin net with 384 um between its pins.
-proc open_banks_for_global_route {} {
+# The adjustments must be set before the global router builds its grid. The master must be a core
+# cell only while the router runs, since legalization and its checks take a core cell off the sites.
+proc bank_capacity_adjustments {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set margin [expr {10 * $micron}]
   set master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-  $master setType CORE
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} continue
     set box [$inst getBBox]
@@ -21,6 +22,11 @@ proc open_banks_for_global_route {} {
     }
     set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.3
   }
+}
+
+proc open_banks_for_global_route {} {
+  bank_capacity_adjustments
+  [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] setType CORE
 }
 
 proc close_banks {} {

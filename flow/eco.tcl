@@ -53,7 +53,7 @@ puts "eco: [dict size $upsize] clock buffers become sg13g2_buf_16"
 # hold in func with the scan paths freed, then hold in shift for the scan ports
 remove_fillers
 source [file join [file dirname [info script]] bank_routing.tcl]
-open_banks_for_global_route
+bank_capacity_adjustments
 global_route -start_incremental
 set test_inputs [get_ports {scan_en scan_in[*]}]
 unset_case_analysis $test_inputs
@@ -97,6 +97,7 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 
+[[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] setType CORE
 global_route -end_incremental -congestion_report_file $reports/${stage_out}_congestion.rpt
 close_banks
 
