@@ -54,7 +54,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
 # Timing and electrical ECO on the routed database
-eco: $(BUILD)/6_3_eco.odb
+eco: $(BUILD)/6_4_eco.odb
 # Two rounds: the second one's margins cover what sign-off still found after the first
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl $(CONSTRAINTS)
 	ECO_IN=6_route $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_2_eco_extract.log
@@ -66,8 +66,13 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_2_eco.odb flow/eco_extract.tcl flow/eco.tcl flo
 
 # Final database, DEF, netlist and timing on extracted parasitics
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/6_3_eco.odb flow/final.tcl $(CONSTRAINTS)
-	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+# Third round: the second round's new nets sized again on global-route estimates
+$(BUILD)/6_4_eco.odb: $(BUILD)/6_3_eco.odb flow/eco_extract.tcl flow/eco_wires.tcl flow/bank_routing.tcl $(CONSTRAINTS)
+	ECO_IN=6_3_eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_4_eco_extract.log
+	ECO_IN=6_3_eco ECO_OUT=6_4_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco_wires.tcl 2>&1 | tee $(BUILD)/6_4_eco.log
+
+$(BUILD)/final.odb: $(BUILD)/6_4_eco.odb flow/final.tcl $(CONSTRAINTS)
+	FINAL_IN=6_4_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 # GDS
 gds: $(BUILD)/final.gds
@@ -123,9 +128,9 @@ $(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/bank_routin
 	OUT_DIR=$(BUILD_STRIP) STRIP_FROM=$(BUILD)/final.odb $(OPENROAD) flow/strip.tcl 2>&1 | tee $(BUILD_STRIP)/7_1_strip.log
 
 # Timing and electrical repair of revision B by buffering and sizing, as in revision A's ECO rounds
-$(BUILD_STRIP)/7_2_eco.odb: $(BUILD_STRIP)/7_1_strip.odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl $(CONSTRAINTS)
+$(BUILD_STRIP)/7_2_eco.odb: $(BUILD_STRIP)/7_1_strip.odb flow/eco_extract.tcl flow/eco_wires.tcl flow/bank_routing.tcl $(CONSTRAINTS)
 	OUT_DIR=$(BUILD_STRIP) ECO_IN=7_1_strip $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD_STRIP)/7_2_eco_extract.log
-	OUT_DIR=$(BUILD_STRIP) ECO_IN=7_1_strip ECO_OUT=7_2_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_STRIP)/7_2_eco.log
+	OUT_DIR=$(BUILD_STRIP) ECO_IN=7_1_strip ECO_OUT=7_2_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco_wires.tcl 2>&1 | tee $(BUILD_STRIP)/7_2_eco.log
 
 strip-final: $(BUILD_STRIP)/final.odb
 $(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_2_eco.odb flow/final.tcl $(CONSTRAINTS)

@@ -1,0 +1,126 @@
+# Last ECO round on a routed database (ECO_IN to ECO_OUT): the repair of flow/eco.tcl, then the cells
+# that it added sized again on global-route estimates
+source [file join [file dirname [info script]] load.tcl]
+set out $::env(OUT_DIR)
+set reports $out/reports
+file mkdir $reports
+set stage_in $::env(ECO_IN)
+set stage_out $::env(ECO_OUT)
+read_db $out/$stage_in.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Parasitics of the routed wires, from flow/eco_extract.tcl: extraction alters the wires it reads,
+# so it runs in a session of its own
+read_spef -corner slow $out/${stage_in}_slow.spef
+read_spef -corner fast $out/${stage_in}_fast.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Places and masters before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Clock buffers whose loads see over 140 ps of slew at the slow corner become sg13g2_buf_16, so the
+# trees stay under the 150 ps limit at every corner
+set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set upsize {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > 0.14 && $driver ne "NULL" && [[$driver getMaster] getName] eq "sg13g2_buf_8"} {
+    dict set upsize [$driver getName] $driver
+  }
+}
+dict for {name inst} $upsize { $inst swapMaster $strong_buffer }
+puts "eco: [dict size $upsize] clock buffers become sg13g2_buf_16"
+
+# Repair: electrical limits and setup in func with the round's margins (ECO_MARGIN_PCT, ECO_SETUP_MARGIN),
+# hold in func with the scan paths freed, then hold in shift for the scan ports
+remove_fillers
+source [file join [file dirname [info script]] bank_routing.tcl]
+bank_capacity_adjustments
+global_route -start_incremental
+set test_inputs [get_ports {scan_en scan_in[*]}]
+unset_case_analysis $test_inputs
+repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin 0.05
+
+# The nets that the repair made have no extracted parasitics, and the resizer took them for wire-load
+# nets: in run closure an sg13g2_buf_1 added by the second round drove 677 fF once routed, and the
+# setup slack fell from -0.58 to -3.69 ns. They are sized again here on the global routes, with the
+# repaired nets routed incrementally.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin 0.05
+read_sdc constraints/shift.sdc
+unset_case_analysis [get_ports {scan_in[*]}]
+repair_timing -hold -hold_margin 0.05
+
+# Legalization of the new and resized cells only, clock gates and all others locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are removed, and the router lays them again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set touched [$net getName] $net }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+[[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] setType CORE
+global_route -end_incremental -congestion_report_file $reports/${stage_out}_congestion.rpt
+close_banks
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_placement -verbose
+
+write_db $out/$stage_out.odb
