@@ -36,10 +36,11 @@ set rows [expr {$rise / $row_step}]
 set removed 0.0
 for {set index 0} {$index < $rows} {incr index} { set removed [expr {$removed + [dict get $row_area $index]}] }
 set share [expr {100 * $removed / $total}]
-set short [expr {$removed - [dict get $row_area [expr {$rows - 1}]]}]
 puts [format "strip: %d rows, %.2f um, %.3f%% of revision A's area for standard cells" $rows [expr {$rise / $micron}] $share]
 if {$share < 7.0} { fail [format "strip share %.3f%% is under 7.0%%" $share] }
-if {100 * $short / $total >= 7.0} { fail "strip of $rows rows is deeper than needed" }
+if {$rows > 0 && 100 * ($removed - [dict get $row_area [expr {$rows - 1}]]) / $total >= 7.0} {
+  fail "strip of $rows rows is deeper than needed"
+}
 foreach edge {xMin xMax yMax} {
   if {[$new_die $edge] != [$old_die $edge]} { fail "die edge $edge moved" }
 }
