@@ -66,7 +66,11 @@ repair_timing -hold -hold_margin 0.05
 # nets: in run closure an sg13g2_buf_1 added by the second round drove 677 fF once routed, and the
 # setup slack fell from -0.58 to -3.69 ns. They are sized again here on the global routes, with the
 # repaired nets routed incrementally.
+[[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] setType CORE
+global_route -end_incremental
+close_banks
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin 0.05
