@@ -66,8 +66,9 @@ repair_timing -hold -hold_margin 0.05
 # nets: in run closure an sg13g2_buf_1 added by the second round drove 677 fF once routed, and the
 # setup slack fell from -0.58 to -3.69 ns. They are sized again here on the global routes, with the
 # repaired nets routed incrementally.
+# These routes serve the estimates only, and the unlegalized new cells can leave overflow in them.
 [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] setType CORE
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 close_banks
 estimate_parasitics -global_routing
 global_route -start_incremental
