@@ -66,7 +66,7 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_2_eco.odb flow/eco_extract.tcl flow/eco.tcl flo
 
 # Final database, DEF, netlist and timing on extracted parasitics
 final: $(BUILD)/final.odb
-# Third round: the second round's new nets sized again on global-route estimates
+# Third round: no sg13g2_buf_1, and the new cells sized again on placement estimates
 $(BUILD)/6_4_eco.odb: $(BUILD)/6_3_eco.odb flow/eco_extract.tcl flow/eco_wires.tcl flow/bank_routing.tcl $(CONSTRAINTS)
 	ECO_IN=6_3_eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_4_eco_extract.log
 	ECO_IN=6_3_eco ECO_OUT=6_4_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco_wires.tcl 2>&1 | tee $(BUILD)/6_4_eco.log

@@ -1,5 +1,5 @@
-# Last ECO round on a routed database (ECO_IN to ECO_OUT): the repair of flow/eco.tcl, then the cells
-# that it added sized again on global-route estimates
+# Last ECO round on a routed database (ECO_IN to ECO_OUT): the repair of flow/eco.tcl without the
+# weakest buffer, then the cells that it added sized again on placement's wire estimate
 source [file join [file dirname [info script]] load.tcl]
 set out $::env(OUT_DIR)
 set reports $out/reports
@@ -52,6 +52,7 @@ puts "eco: [dict size $upsize] clock buffers become sg13g2_buf_16"
 
 # Repair: electrical limits and setup in func with the round's margins (ECO_MARGIN_PCT, ECO_SETUP_MARGIN),
 # hold in func with the scan paths freed, then hold in shift for the scan ports
+set_dont_use sg13g2_buf_1
 remove_fillers
 source [file join [file dirname [info script]] bank_routing.tcl]
 bank_capacity_adjustments
@@ -62,16 +63,12 @@ repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin 0.05
 
-# The nets that the repair made have no extracted parasitics, and the resizer took them for wire-load
-# nets: in run closure an sg13g2_buf_1 added by the second round drove 677 fF once routed, and the
-# setup slack fell from -0.58 to -3.69 ns. They are sized again here on the global routes, with the
-# repaired nets routed incrementally.
-# These routes serve the estimates only, and the unlegalized new cells can leave overflow in them.
-[[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] setType CORE
-global_route -end_incremental -allow_congestion
-close_banks
-estimate_parasitics -global_routing
-global_route -start_incremental
+# The nets that the repair makes have no extracted parasitics, and the resizer takes them for
+# wire-load nets: in run closure an sg13g2_buf_1 added by the second round drove 677 fF once routed,
+# and the setup slack fell from -0.58 to -3.69 ns. This round adds no sg13g2_buf_1, and its new cells
+# are sized again on placement's estimate of their wires. (Global-route estimates here stopped at
+# an incomplete route of the congested incremental global route, RSZ-0074.)
+estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin 0.05
