@@ -54,7 +54,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
 # Timing and electrical ECO on the routed database
-eco: $(BUILD)/6_4_eco.odb
+eco: $(BUILD)/6_5_eco.odb
 # Two rounds: the second one's margins cover what sign-off still found after the first
 $(BUILD)/6_2_eco.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl $(CONSTRAINTS)
 	ECO_IN=6_route $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_2_eco_extract.log
@@ -71,8 +71,13 @@ $(BUILD)/6_4_eco.odb: $(BUILD)/6_3_eco.odb flow/eco_extract.tcl flow/eco_wires.t
 	ECO_IN=6_3_eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_4_eco_extract.log
 	ECO_IN=6_3_eco ECO_OUT=6_4_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco_wires.tcl 2>&1 | tee $(BUILD)/6_4_eco.log
 
-$(BUILD)/final.odb: $(BUILD)/6_4_eco.odb flow/final.tcl $(CONSTRAINTS)
-	FINAL_IN=6_4_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+# Fourth round, the same: the third left nets that the route stage had laid round the banks (run closure)
+$(BUILD)/6_5_eco.odb: $(BUILD)/6_4_eco.odb flow/eco_extract.tcl flow/eco_wires.tcl flow/bank_routing.tcl $(CONSTRAINTS)
+	ECO_IN=6_4_eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_5_eco_extract.log
+	ECO_IN=6_4_eco ECO_OUT=6_5_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco_wires.tcl 2>&1 | tee $(BUILD)/6_5_eco.log
+
+$(BUILD)/final.odb: $(BUILD)/6_5_eco.odb flow/final.tcl $(CONSTRAINTS)
+	FINAL_IN=6_5_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 # GDS
 gds: $(BUILD)/final.gds
