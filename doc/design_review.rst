@@ -12,7 +12,7 @@ The testbench runs are named as in the testbench (tests of design.json and the e
 ``incomplete_wrap``), and all of them pass. The model checks are those of the reference model.
 The layout findings name the runs in runs/ that cover them: the trial placement (run
 placement_trial), the two full passes of revision A (runs first_pass and second_pass), the rebuild
-from a clean checkout that closed revision A (run closure), and the strip change (runs strip_trial
+from a clean checkout aimed at closing revision A (run closure), and the strip change (runs strip_trial
 and strip). SR-1 remains open.
 
 .. list-table::
@@ -50,7 +50,8 @@ and strip). SR-1 remains open.
      - high
      - Brick shape set per volume, coverage rule stated, misses sent as 0 and counted.
        The remaining holes are SR-1.
-     - reference model's miss share, then workload and edges (``MISS_COUNT``)
+     - reference model's miss share over the full example volume (3.64% with 32 x 16 x 1 bricks,
+       4.32% with 16 x 16 x 2, 15.68% with 8 x 8 x 8), then workload and edges (``MISS_COUNT``).
    * - DR-5
      - 512 data beats plus a header, and the wait for the last read of tile N before tile N + 2,
        give 128 to 135.7 M voxels/s against 122.9 required.
@@ -64,17 +65,19 @@ and strip). SR-1 remains open.
      - Strip of the fewest whole rows that remove at least 7.0% (16 rows and 7.16% at the trial
        outline), revision A at about 51.4% at freeze, revision B at 55.4%.
      - outline derivation at freeze (16 rows, 7.03%, specification section *Size*), floorplan
-       check, and the utilization script on the routed databases of runs first_pass (54.9% on the
-       trial outline) and eco (51.95%, which gives 55.9% for revision B before its buffers).
-       Revision B not built yet.
+       check, the utilization script on the routed databases of runs first_pass (54.9% on the
+       trial outline), eco (51.95%) and closure, and the strip script, which measures the depth
+       again on revision A's rows (16 rows, 7.266% of the row area in run strip_trial). Revision
+       B's utilization on its routed database is the strip check of run strip.
    * - DR-7
      - Ring-node clock gates placed beside their flops at the south edge lie in the strip, which
        revision B may not move.
      - medium
      - No clock gate in the strip or the row above it (below y = 64.26 um at the trial outline).
-     - floorplan check on the placed and the routed databases of runs first_pass and second_pass
-       (every clock gate above the 64.26 um keep-out, after the clock tree moved them). Strip
-       sign-off with frozen clock gates not run yet.
+     - floorplan check on the placed and the routed databases of runs first_pass, second_pass and
+       closure (every clock gate above the 64.26 um keep-out), and the strip check, which compares
+       every clock gate of revision B with revision A (27 gates in the check's trial on run eco's
+       database).
    * - DR-8
      - After penalty 40 is written and a volume has run, ``rst_core_n`` alone returns the core to 16
        while a ring read still gives 40.
@@ -122,8 +125,9 @@ and strip). SR-1 remains open.
      - SRAM clocks at least 0.9 ns (slow) and 0.35 ns (fast) early, or a delay cell on each of about
        580 SRAM inputs. The read path keeps about 1.2 ns.
      - first_pass: SRAMs on their own tree from the port, 1.8 ns ahead of the registers at the
-       slow corner (trial at the clock tree stage); sign-off hold slack +0.085 ns (slow) and
-       +0.015 ns (fast), no hold cell on an SRAM input.
+       slow corner; no hold cell on an SRAM input since. scripts/clock_tree.tcl checks the lead
+       against each SRAM's own driving registers at the slow and fast corners (1.018 ns at the slow
+       corner on run eco's database).
    * - DR-14
      - Metal5 straps over the tables and the store take the only signal layer over those macros.
      - low
@@ -140,7 +144,9 @@ and strip). SR-1 remains open.
        reference model reports the miss share for the example geometry. The proposed fix is the
        x-run walk, in which each tile walks only the runs along x at constant y and z inside its
        footprint, agreed with the renderer.
-     - reference model's miss share, then workload and edges (``MISS_COUNT``)
+     - reference model's miss share over the full example volume (3.64% with 32 x 16 x 1 bricks,
+       4.32% with 16 x 16 x 2, 15.68% with 8 x 8 x 8), then workload and edges (``MISS_COUNT``).
+       Open.
    * - SR-2
      - ``rst_ring_n`` in mid-volume clears ``config_loaded``, and if the beam port waited for the
        volume to restart it would hang.
