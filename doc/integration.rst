@@ -122,11 +122,46 @@ Clocks
 
 The block has its own clock trees from the two clock pins. The top balances its registers against
 the clock arrival at the block's registers, which the table gives for each corner as measured on
-the final databases with extracted parasitics (run TBD_RUN, scripts/clock_tree.tcl). The Liberty
+the final databases with extracted parasitics (revision A, run closure, scripts/clock_tree.tcl). The Liberty
 timing models hold the same latencies in their arcs. The two clocks need no phase relation, and
 both must run while either reset is asserted.
 
-TBD_LATENCY_TABLE
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Clock
+     - Corner
+     - Register arrival, revision A (ns)
+     - Mean
+   * - ``clk_core``
+     - slow
+     - 2.558 to 3.194
+     - 2.794
+   * - ``clk_core``
+     - typical
+     - 1.629 to 2.044
+     - 1.782
+   * - ``clk_core``
+     - fast
+     - 1.117 to 1.408
+     - 1.222
+   * - ``clk_ring``
+     - slow
+     - 1.757 to 2.026
+     - 1.950
+   * - ``clk_ring``
+     - typical
+     - 1.127 to 1.313
+     - 1.263
+   * - ``clk_ring``
+     - fast
+     - 0.784 to 0.914
+     - 0.878
+
+Revision B's latencies have not been measured yet. The specification's clock-tree targets are not
+all met in run closure (slew, skew and the SRAM lead at the slow corner, the SRAM lead at the fast
+corner), as signoff/pending lists.
 
 Resets
 ======

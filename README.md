@@ -8,15 +8,40 @@ renderer. It is built flat in IHP SG13G2 at 136.02 MHz with 11 SRAMs, and is con
 ring on its own 25 MHz clock. Revision A is the first stepping's full L outline. Revision B is the same design with a
 16-row strip along the south edge given up, made by a scripted change on revision A's routed database.
 
-| Revision A | Revision B |
-|---|---|
-| ![Revision A](runs/closure.png) | ![Revision B](runs/strip.png) |
+![Revision A, routed (run closure)](runs/closure.png)
 
-TBD_STATUS
+The picture is revision A as rebuilt from a clean checkout in run `closure` (runs/closure.rst). The RTL is frozen.
+The design is **not signed off**: `signoff run signoff/scan_converter.toml` ends with setup and electrical misses
+on nets that the route stage laid round the banks at the inner corner of the L, and the project's own utilization
+and clock-tree checks miss by small margins. Every miss stands in signoff/pending with its figure. Revision B
+(the strip change), its sign-off and the release 1.0 are not done: the strip script, its checks and its sign-off
+configuration exist and were tried on the older database of run eco (runs/strip_trial.rst), but no revision B has
+been built from the final revision A yet, so no picture or figure of revision B is given.
 
 ## Targets and results
 
-TBD_TABLE
+Figures come from `signoff run signoff/scan_converter.toml --record` (runs/signoff.csv) and the project's own scripts
+on the final database of run `closure`, built from commit da74d99 and checked at commit 3bc2f8b. The SRAMs are timed
+by the kit's Liberty views at every corner.
+
+| Target (specification) | Required | Revision A, run closure |
+|---|---|---|
+| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | -0.371 ns, 9 of 21,786 endpoints, -1.28 ns in all (miss) |
+| Hold, both modes, every corner | slack >= 0 | passes |
+| Slew, capacitance | kit limits | slew up to 4.03 ns at 24 pins, 719 fF at 4 pins (miss) |
+| Clock-pin slew (sign-off, typical) | <= 150 ps | passes at every pin |
+| Clock-tree pins, own check | 150 ps at every corner | 169 ps at 3 pins (slow), 137 ps (typical), 116 ps (fast) |
+| Skew, clk_core | 0.60 / 0.45 / 0.35 ns | 0.637 (slow, miss) / 0.415 / 0.291 ns |
+| SRAM clock lead | 0.90 ns slow, 0.35 ns fast | 0.450 and 0.158 ns (miss); hold passes |
+| Equivalence with the RTL (`rtl`) and with synthesis (`equiv`) | every register | pass (the register-name fix, runs/rtl_names.rst) |
+| Throughput | >= 123 M voxels/s | 128.63 M voxels/s (bench `test=workload`) |
+| Utilization, revision A | 52% at most | 52.72% (own script, miss) |
+| Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box |
+| South strip | fewest rows removing >= 7.0% | 16 rows, 60.48 um (7.03% at freeze, 7.27% of revision A's row area in the trial) |
+| LVS, routing, antenna, crossings, gatesim | clean | pass |
+| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; control mutants 20 of 20 with the extra bench run `incomplete_wrap` |
+| Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs |
+| Hand-off views, revision A | LEF, Liberty x3, pin file | built and committed in views/, equal to the rebuilt ones (`rebuilt`) |
 
 ## Layout of the repository
 
