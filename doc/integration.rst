@@ -238,7 +238,10 @@ Because both straps are wider than 5 um and run side by side for the whole width
 at least 5 um apart (the kit's TM2.bR), as this arrangement does, and so must any other TopMetal2
 line wider than 5 um that runs beside them for over 50 um, rings included.
 
-TBD_IR_TABLE
+Fed only at those crossings (589 points, scripts/power_sources.py), the block's static drop with
+the workload's activity is 0.71% (8.5 mV at 1.08 V) on revision A (run closure, ``signoff run --only
+ir``), within its 3% share. The top's own drop to the crossings adds to this, so the top's grid must
+keep the sum within the chip's budget. Revision B has not been measured.
 
 What the top provides
 =====================

@@ -83,15 +83,89 @@ stage of its own:
      - -0.58
      - -1.11
      - a two-pin net of 0.306 pF from the route stage at an xor2
-   * - 6_5_eco (fourth round)
-     - TBD
-     - TBD
-     -
+   * - 6_5_eco (fourth round), final
+     - -0.53
+     - -2.53
+     - the same xor2 net, 0.309 pF; sign-off reads -0.371 and -1.28
 
 The figures in this table are the flow's own (final.log and the ECO logs), on its SPEF scaled as
 sign-off scales it.
 
+Sign-off
+--------
+
+``signoff run signoff/scan_converter.toml --record`` on the final database (commit 3bc2f8b checked
+the build of commit da74d99):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run eco
+     - Run closure
+   * - rtl
+     - 79 registers differ (open)
+     - pass, 7 of 7 items
+   * - clocks
+     - 164 ps at one pin (open)
+     - pass, 16 of 16 items
+   * - slack, setup func slow
+     - +0.424 ns
+     - -0.371 ns, 9 endpoints (open)
+   * - electrical
+     - pass
+     - 24 slew and 4 capacitance pins over (open)
+   * - hold
+     - +0.077 ns
+     - pass
+   * - equiv, lvs, routing, antenna, gatesim, crossings, mutants, coverage, rebuilt
+     - pass
+     - pass
+   * - ir
+     - 0.99%, fed over whole pins
+     - error in the full run (a feed point lay past the end of a strap under the neighbour store);
+       0.71% with the points taken from the strap pieces, ``--only ir``
+   * - utilization (own script)
+     - 51.95%
+     - 52.72% (open)
+
+The own clock-tree check (scripts/clock_tree.tcl) gave, in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst tree-pin slew
+     - clk_core insertion (mean), skew
+     - clk_ring insertion (mean), skew
+     - SRAM lead
+   * - slow
+     - 169.0 ps, 3 pins over 150
+     - 2.558 to 3.194 ns (2.794), 0.637 ns
+     - 1.757 to 2.026 ns (1.950), 0.269 ns
+     - 0.450 ns
+   * - typical
+     - 137.0 ps
+     - 1.629 to 2.044 ns (1.782), 0.415 ns
+     - 1.127 to 1.313 ns (1.263), 0.186 ns
+     - 0.260 ns
+   * - fast
+     - 115.5 ps
+     - 1.117 to 1.408 ns (1.222), 0.291 ns
+     - 0.784 to 0.914 ns (0.878), 0.129 ns
+     - 0.158 ns
+
+The worst tree pin is the input of a leaf buffer of the register tree (clkbuf_leaf_10). The SRAM lead
+is smallest at the beam angle table, whose driving registers sit on an early branch. Sign-off's hold
+check passes there, with hold cells that the planned lead was meant to spare.
+
 Not done
 --------
 
-TBD_NOT_DONE
+The route stage was not changed: its global route still plans Metal3 and Metal4 over the banks, and
+the nets that it laid round them are what the ECO rounds chase. The fix is the bank capacity of
+flow/bank_routing.tcl in flow/groute.tcl too, which rebuilds revision A from the global route on.
+Revision B was not built from this database in the session; the strip change ran only on run eco's
+database (runs/strip_trial.rst). The figures of ``make signoff`` as a single command from a clean
+checkout were not taken: the stages ran as make targets while the scripts were being fixed, and
+revision A's sign-off and own checks were started by hand on the finished build.

@@ -73,6 +73,25 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - 0
      - 1.31 (51.95%)
      - second_pass.rst
+   * - closure
+     - clean rebuild of revision A to GDS, four ECO rounds, sign-off
+     - -0.371
+     - -1.28
+     - passes
+     - 0
+     - see closure.rst
+     - 1.33 (52.72%)
+     - closure.rst, rtl_names.rst
+   * - strip_trial
+     - strip change on run eco's database, to detailed route
+     - not measured
+     - not measured
+     - not measured
+     - 99 (allowed)
+     - 0 router violations
+     - not measured
+     - strip_trial.rst
+
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two
 lanes).

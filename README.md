@@ -38,6 +38,7 @@ by the kit's Liberty views at every corner.
 | Utilization, revision A | 52% at most | 52.72% (own script, miss) |
 | Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box |
 | South strip | fewest rows removing >= 7.0% | 16 rows, 60.48 um (7.03% at freeze, 7.27% of revision A's row area in the trial) |
+| Static IR drop | <= 3% per rail | 0.71% (8.5 mV), fed only where the top's TopMetal2 straps cross the pins (`--only ir` run) |
 | LVS, routing, antenna, crossings, gatesim | clean | pass |
 | Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; control mutants 20 of 20 with the extra bench run `incomplete_wrap` |
 | Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs |
