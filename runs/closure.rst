@@ -94,8 +94,8 @@ sign-off scales it.
 Sign-off
 --------
 
-``signoff run signoff/scan_converter.toml --record`` on the final database (commit 3bc2f8b checked
-the build of commit da74d99):
+``signoff run signoff/scan_converter.toml --record`` on the final database, at commit da74d99
+with the views that it built (committed in 3bc2f8b):
 
 .. list-table::
    :header-rows: 1

@@ -21,7 +21,7 @@ been built from the final revision A yet, so no picture or figure of revision B 
 ## Targets and results
 
 Figures come from `signoff run signoff/scan_converter.toml --record` (runs/signoff.csv) and the project's own scripts
-on the final database of run `closure`, built from commit da74d99 and checked at commit 3bc2f8b. The SRAMs are timed
+on the final database of run `closure`, built and checked at commit da74d99 (its views were committed in 3bc2f8b). The SRAMs are timed
 by the kit's Liberty views at every corner.
 
 | Target (specification) | Required | Revision A, run closure |
