@@ -115,9 +115,12 @@ with the views that it built (committed in 3bc2f8b):
    * - electrical
      - pass
      - 24 slew and 4 capacitance pins over (open)
-   * - hold
+   * - hold, fast corner
      - +0.077 ns
+     - +0.075 ns
+   * - drc (main and extra rules)
      - pass
+     - pass (31 minutes)
    * - equiv, lvs, routing, antenna, gatesim, crossings, mutants, coverage, rebuilt
      - pass
      - pass
@@ -128,6 +131,10 @@ with the views that it built (committed in 3bc2f8b):
    * - utilization (own script)
      - 51.95%
      - 52.72% (open)
+
+The run ended ``SIGNOFF FAIL scan_converter (not signed off): 26 passed; failed: ir, slack,
+electrical``, with the pending list of the build, which was empty, so that no row stood for the
+known misses. The workload's power is 78.3 mW, and the routed wire 4.30 m.
 
 The own clock-tree check (scripts/clock_tree.tcl) gave, in both modes:
 

@@ -13,7 +13,9 @@ ring on its own 25 MHz clock. Revision A is the first stepping's full L outline.
 The picture is revision A as rebuilt from a clean checkout in run `closure` (runs/closure.rst). The RTL is frozen.
 The design is **not signed off**: `signoff run signoff/scan_converter.toml` ends with setup and electrical misses
 on nets that the route stage laid round the banks at the inner corner of the L, and the project's own utilization
-and clock-tree checks miss by small margins. Every miss stands in signoff/pending with its figure. Revision B
+and clock-tree checks miss by small margins. The sign-off run ended SIGNOFF FAIL with 26 checks passed and
+`slack`, `electrical` and `ir` failed; `ir` failed on a feed point off the end of a strap, and passed once the
+points were taken from the strap pieces. The workload's power is 78.3 mW. Every miss stands in signoff/pending with its figure. Revision B
 (the strip change), its sign-off and the release 1.0 are not done: the strip script, its checks and its sign-off
 configuration exist and were tried on the older database of run eco (runs/strip_trial.rst), but no revision B has
 been built from the final revision A yet, so no picture or figure of revision B is given.
@@ -27,7 +29,7 @@ by the kit's Liberty views at every corner.
 | Target (specification) | Required | Revision A, run closure |
 |---|---|---|
 | clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | -0.371 ns, 9 of 21,786 endpoints, -1.28 ns in all (miss) |
-| Hold, both modes, every corner | slack >= 0 | passes |
+| Hold, both modes, every corner | slack >= 0 | +0.075 ns |
 | Slew, capacitance | kit limits | slew up to 4.03 ns at 24 pins, 719 fF at 4 pins (miss) |
 | Clock-pin slew (sign-off, typical) | <= 150 ps | passes at every pin |
 | Clock-tree pins, own check | 150 ps at every corner | 169 ps at 3 pins (slow), 137 ps (typical), 116 ps (fast) |
@@ -39,7 +41,7 @@ by the kit's Liberty views at every corner.
 | Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box |
 | South strip | fewest rows removing >= 7.0% | 16 rows, 60.48 um (7.03% at freeze, 7.27% of revision A's row area in the trial) |
 | Static IR drop | <= 3% per rail | 0.71% (8.5 mV), fed only where the top's TopMetal2 straps cross the pins (`--only ir` run) |
-| LVS, routing, antenna, crossings, gatesim | clean | pass |
+| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass |
 | Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; control mutants 20 of 20 with the extra bench run `incomplete_wrap` |
 | Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs |
 | Hand-off views, revision A | LEF, Liberty x3, pin file | built and committed in views/, equal to the rebuilt ones (`rebuilt`) |
