@@ -77,9 +77,9 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - clean rebuild of revision A to GDS, four ECO rounds, sign-off
      - -0.371
      - -1.28
-     - passes
+     - +0.075
      - 0
-     - see closure.rst
+     - 0
      - 1.33 (52.72%)
      - closure.rst, rtl_names.rst
    * - strip_trial
