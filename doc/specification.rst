@@ -624,10 +624,14 @@ revision B are about 16,500 um2 for the ECO's buffers. No macro and no clock gat
 the strip or in the row above it, so the CI floorplan check fails on a clock gate below y = 64.26 um
 (17 rows) and on a macro whose halo reaches below that line.
 
-The change is a script on revision A's routed database. It raises the south die and core edges,
-deletes the strip's rows and grid, legalizes the cells that stood there, moves the south pins up
-with their order and spacing, and reroutes the touched nets. Macros, clock gates, the netlist (apart
-from buffering and sizing) and all other pins stay. At most 20% of the standard-cell instances may
-move, and the script reports the share. To keep that share low, revision A keeps the strip at a
-lower placement density, at the cost of a slightly denser core elsewhere. The change is proved
-equivalent to the frozen netlist and signed off again with the same limits.
+The change is a script on revision A's routed database (flow/strip.tcl). It measures the depth
+again on revision A's rows, raises the south die and core edges, deletes the strip's rows, rails,
+straps and via stacks, moves the south pins up with their order and spacing, and moves the strip's
+cells up while every other cell stays locked, so that only they move. All signal nets are then
+routed again from a new global route, since the moved cells land on the wires of nets that pass
+over their new sites. Macros, clock gates, the netlist (apart from buffering and sizing) and all
+other pins stay. At most 20% of the standard-cell instances may move, and scripts/check_strip.tcl
+reports the share (4.20% in the trial on an earlier revision A, run record *Trials of the strip
+change*). Under the banks the strip takes 16 of the ring node's 42 rows, so the cells there crowd
+the rows that are left. The change is proved equivalent to the frozen netlist and signed off again
+with the same limits.
