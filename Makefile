@@ -13,7 +13,7 @@ export OUT_DIR := $(BUILD)
 .DELETE_ON_ERROR:
 
 .PHONY: test model all synth floorplan pdn place cts groute route eco final gds scan-shift scan-shift-bad four-state four-state-bad utilization utilization-bad signoff picture-final congestion picture check-floorplan check-floorplan-bad early clean \
-  clock-tree clock-tree-bad strip strip-final strip-gds check-strip check-strip-bad utilization-strip scan-shift-strip clock-tree-strip picture-strip views
+  clock-tree clock-tree-bad signoff-a signoff-b strip strip-final strip-gds check-strip check-strip-bad utilization-strip scan-shift-strip clock-tree-strip picture-strip views
 
 all: place
 
@@ -43,9 +43,9 @@ cts: $(BUILD)/5_cts.odb
 $(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/outline.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
 
-# Global route and antenna diodes
+# Global route
 groute: $(BUILD)/6_1_groute.odb
-$(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl $(CONSTRAINTS)
+$(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl flow/bank_routing.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(BUILD)/6_1_groute.log
 
 # Fillers and detailed route
@@ -55,27 +55,22 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 
 # Timing and electrical ECO on the routed database
 eco: $(BUILD)/6_5_eco.odb
-# Two rounds: the second one's margins cover what sign-off still found after the first
-$(BUILD)/6_2_eco.odb: $(BUILD)/6_route.odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl $(CONSTRAINTS)
-	ECO_IN=6_route $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_2_eco_extract.log
-	ECO_IN=6_route ECO_OUT=6_2_eco ECO_MARGIN_PCT=15 ECO_SETUP_MARGIN=0.1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_2_eco.log
-
-$(BUILD)/6_3_eco.odb: $(BUILD)/6_2_eco.odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl $(CONSTRAINTS)
-	ECO_IN=6_2_eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_3_eco_extract.log
-	ECO_IN=6_2_eco ECO_OUT=6_3_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_3_eco.log
+# Four rounds, each on the extracted parasitics of the one before; a round with nothing to repair
+# copies its input. The first one's margins are small, the later ones' cover what the extraction of
+# newly routed nets still added in run closure.
+# $(1): build folder, $(2): round's input stage, $(3): output stage, $(4): electrical margin (%), $(5): setup margin (ns)
+define eco_round
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl $(CONSTRAINTS)
+	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
+	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) ECO_MARGIN_PCT=$(4) ECO_SETUP_MARGIN=$(5) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/$(3).log
+endef
+$(eval $(call eco_round,$(BUILD),6_route,6_2_eco,15,0.1))
+$(eval $(call eco_round,$(BUILD),6_2_eco,6_3_eco,30,0.3))
+$(eval $(call eco_round,$(BUILD),6_3_eco,6_4_eco,30,0.3))
+$(eval $(call eco_round,$(BUILD),6_4_eco,6_5_eco,30,0.3))
 
 # Final database, DEF, netlist and timing on extracted parasitics
 final: $(BUILD)/final.odb
-# Third round: no sg13g2_buf_1, and the new cells sized again on placement estimates
-$(BUILD)/6_4_eco.odb: $(BUILD)/6_3_eco.odb flow/eco_extract.tcl flow/eco_wires.tcl flow/bank_routing.tcl $(CONSTRAINTS)
-	ECO_IN=6_3_eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_4_eco_extract.log
-	ECO_IN=6_3_eco ECO_OUT=6_4_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco_wires.tcl 2>&1 | tee $(BUILD)/6_4_eco.log
-
-# Fourth round, the same: the third left nets that the route stage had laid round the banks (run closure)
-$(BUILD)/6_5_eco.odb: $(BUILD)/6_4_eco.odb flow/eco_extract.tcl flow/eco_wires.tcl flow/bank_routing.tcl $(CONSTRAINTS)
-	ECO_IN=6_4_eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_5_eco_extract.log
-	ECO_IN=6_4_eco ECO_OUT=6_5_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco_wires.tcl 2>&1 | tee $(BUILD)/6_5_eco.log
-
 $(BUILD)/final.odb: $(BUILD)/6_5_eco.odb flow/final.tcl $(CONSTRAINTS)
 	FINAL_IN=6_5_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
@@ -122,9 +117,15 @@ clock-tree-bad: $(BUILD)/final.odb
 	  $(OPENROAD) scripts/clock_tree.tcl > $(BUILD)/clock_tree_bad.log 2>&1
 	grep -q "FAIL slow func: .* clock-tree pins over the slew limit" $(BUILD)/clock_tree_bad.log
 
-# Sign-off of both revisions, their views and the project's own checks, from a clean checkout to GDS
-signoff: $(BUILD)/final.gds $(BUILD_STRIP)/final.gds views
-	bash scripts/signoff_checks.sh
+# Sign-off of both revisions, their views and the project's own checks, from a clean checkout to GDS.
+# With make -j2, revision A's sign-off runs while revision B is built.
+A_VIEWS = $(foreach corner,slow typ fast,$(BUILD)/views/scan_converter_$(corner).lib) $(BUILD)/views/scan_converter.lef $(BUILD)/views/scan_converter.pins
+B_VIEWS = $(foreach corner,slow typ fast,$(BUILD_STRIP)/views/scan_converter_strip_$(corner).lib) $(BUILD_STRIP)/views/scan_converter_strip.lef $(BUILD_STRIP)/views/scan_converter_strip.pins
+signoff: signoff-a signoff-b
+signoff-a: $(BUILD)/final.gds $(A_VIEWS)
+	bash scripts/signoff_checks.sh scan_converter
+signoff-b: $(BUILD_STRIP)/final.gds $(B_VIEWS)
+	bash scripts/signoff_checks.sh scan_converter_strip
 
 # Revision B: the south strip given up, as a change on revision A's final database
 strip: $(BUILD_STRIP)/7_1_strip.odb
@@ -132,14 +133,13 @@ $(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/bank_routin
 	mkdir -p $(BUILD_STRIP)
 	OUT_DIR=$(BUILD_STRIP) STRIP_FROM=$(BUILD)/final.odb $(OPENROAD) flow/strip.tcl 2>&1 | tee $(BUILD_STRIP)/7_1_strip.log
 
-# Timing and electrical repair of revision B by buffering and sizing, as in revision A's ECO rounds
-$(BUILD_STRIP)/7_2_eco.odb: $(BUILD_STRIP)/7_1_strip.odb flow/eco_extract.tcl flow/eco_wires.tcl flow/bank_routing.tcl $(CONSTRAINTS)
-	OUT_DIR=$(BUILD_STRIP) ECO_IN=7_1_strip $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD_STRIP)/7_2_eco_extract.log
-	OUT_DIR=$(BUILD_STRIP) ECO_IN=7_1_strip ECO_OUT=7_2_eco ECO_MARGIN_PCT=30 ECO_SETUP_MARGIN=0.3 $(OPENROAD) flow/eco_wires.tcl 2>&1 | tee $(BUILD_STRIP)/7_2_eco.log
+# Timing and electrical repair of revision B by buffering and sizing, two of revision A's ECO rounds
+$(eval $(call eco_round,$(BUILD_STRIP),7_1_strip,7_2_eco,30,0.3))
+$(eval $(call eco_round,$(BUILD_STRIP),7_2_eco,7_3_eco,30,0.3))
 
 strip-final: $(BUILD_STRIP)/final.odb
-$(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_2_eco.odb flow/final.tcl $(CONSTRAINTS)
-	OUT_DIR=$(BUILD_STRIP) FINAL_IN=7_2_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_STRIP)/final.log
+$(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_3_eco.odb flow/final.tcl $(CONSTRAINTS)
+	OUT_DIR=$(BUILD_STRIP) FINAL_IN=7_3_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_STRIP)/final.log
 
 strip-gds: $(BUILD_STRIP)/final.gds
 $(BUILD_STRIP)/final.gds: $(BUILD_STRIP)/final.odb flow/stream.sh

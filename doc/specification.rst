@@ -396,12 +396,18 @@ valid bits that qualify the datapath clear asynchronously.
 Clock trees
 -----------
 
-Each clock pin drives a tree of sg13g2_buf_8 and sg13g2_buf_16 with at most 8 loads per buffer, the
-kit's fanout limit. The register trees are built by the tree builder and then finished by the
-clock-tree stage: registers that the builder hung on a trunk net get a leaf buffer of their own,
-and every net whose loads would see more than 130 ps of slew at the slow corner gets a stronger
-driver or a repeater. The SRAM clock pins have a tree of their own from ``clk_core`` (see "SRAM
-timing").
+Each clock pin drives a tree of sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 with at most 8 loads
+per buffer, the kit's fanout limit. The register trees are built by the tree builder (sg13g2_buf_8
+trunks and roots, sg13g2_buf_4 leaves for at most 8 registers within 60 um, no dummy loads) and then
+finished by the clock-tree stage: registers that the builder hung on a trunk net get a leaf buffer
+of their own, and every net whose loads would see more than 130 ps of slew at the slow corner gets a
+stronger driver or a repeater for each group of loads on one side of it. The SRAM clock pins have a
+tree of their own from ``clk_core``: a leaf buffer beside each SRAM, a branch buffer for up to four
+SRAMs within 500 um, and for each branch a chain of sg13g2_buf_16 from a root at the port, one every
+450 um at most, through the north band and the channel beside the inner corner. The register trees
+of ``clk_core`` start behind five sg13g2_buf_16 beside the port, so that the table SRAMs at the east
+end, 3.3 mm from the port, still lead their registers by the figures below: the chain's wires do not
+speed up at the fast corner as the registers' tree of cells does (see "SRAM timing").
 
 .. list-table::
    :header-rows: 1

@@ -36,8 +36,9 @@ proc legalize_above_strip {} {
 }
 
 # SRAM clock pins
-# The SRAMs get a tree of their own from the clock port, which clocks them about 2 ns ahead of the
-# registers at the slow corner. Their input hold (about 1.1 ns at the slow corner) is then met without
+# The SRAMs get a tree of their own from the clock port, which clocks them at least 0.9 ns ahead of
+# the registers that drive them at the slow corner (the specification's clock-tree targets). Their
+# input hold (about 1.1 ns at the slow corner) is then met without
 # delay cells, which had taken 1,420 cells in the bank channels and overflowed their vertical routing,
 # and the read paths gain the same time. The write and address paths have the slack to give.
 set core_clock [[$block findBTerm clk_core] getNet]
@@ -55,13 +56,17 @@ foreach inst [$block getInsts] {
 # Clock trees
 # The kit's fanout limit of 8 binds clock nets too: leaf clusters of at most 8 sinks. A buffer every
 # 200 um on the trunks keeps the insertion delay down, since buffers every 100 um made 18 levels
-# (3.4 ns at the slow corner) from the west edge to the far end of the die. Trunk and leaf buffers are
-# sg13g2_buf_8: with the builder's default of sg13g2_buf_16 throughout, 2,611 clock buffers took
-# 118,000 um2, 8% of the cell area. The SRAMs are sinks of
-# the register tree, balanced with it, and their input hold is met with delay cells by the hold repair below.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8} -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_8 \
+# (3.4 ns at the slow corner) from the west edge to the far end of the die. Trunk buffers are
+# sg13g2_buf_8 and leaf buffers sg13g2_buf_4: with the builder's default of sg13g2_buf_16 throughout,
+# 2,611 clock buffers took 118,000 um2, 8% of the cell area, and sg13g2_buf_8 leaves took 12,000 um2
+# more than sg13g2_buf_4 ones for at most 8 registers within 60 um. Each tree's root is an
+# sg13g2_buf_8, since an sg13g2_buf_16 behind a clock gate's sg13g2_slgcp_1 saw 137 ps of slew at the
+# slow corner. The builder's dummy loads (778 cells, 9,000 um2 in a trial) are left out: the stage
+# below repairs slew, and the registers' skew is measured on the final database.
+# The SRAMs' clock pins join below.
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets
+  -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load
 
 # Registers that the clusters left far from their leaf buffer hang on long clock wires, which broke
 # the 150 ps clock slew at the typical corner. The buffer that drives such a wire becomes an
@@ -91,8 +96,7 @@ foreach net [$block getNets] {
 puts "clock buffers: $upsized driving over 250 um become sg13g2_buf_16"
 
 # SRAM clock tree, built here since the tree builder fails on a second run in one session: a buffer
-# beside each SRAM's clock pins, branch buffers for four SRAMs each in order along x, and a root at
-# the clock port. Long branches get repeaters.
+# beside each SRAM's clock pins, branch buffers for up to four SRAMs, and a root at the clock port.
 proc clock_buffer {name master input_net output_net x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -125,11 +129,55 @@ foreach name [dict keys $leaves] {
   lappend leaf_nets [list $x $y $net]
   incr index
 }
+# Branches: leaves in order along x, a new branch after four leaves or where a leaf lies over 500 um
+# from the branch's first one. Four leaves a branch in order along x alone had put the easternmost
+# bank with the two table SRAMs 1,200 um away, and its clock went east and back (0.55 ns more).
 set leaf_nets [lsort -real -index 0 $leaf_nets]
+set branches {}
+set members {}
+foreach leaf $leaf_nets {
+  if {[llength $members]} {
+    lassign [lindex $members 0] first_x first_y
+    lassign $leaf leaf_x leaf_y
+    if {[llength $members] == 4 || abs($leaf_x - $first_x) + abs($leaf_y - $first_y) > 500 * $micron} {
+      lappend branches $members
+      set members {}
+    }
+  }
+  lappend members $leaf
+}
+lappend branches $members
+# Each branch buffer is fed from the root at the port by a chain of sg13g2_buf_16, one every 450 um
+# at most, the branch buffer being the last. On placement's estimate a stage of 335 um gave 70 ps of
+# slew at the next input at the slow corner and one of 670 um over 130 ps, so 450 um keeps the chain
+# clear of the slew repair below, which would add a repeater halfway. The chain runs east through
+# the north band above the banks, down the channel between the banks and the notch's inner corner,
+# and then to its branch, so that no repeater falls into a macro or the notch. Repeaters that the slew
+# repair placed halfway to the loads, pass after pass, had taken 2.36 ns to the table SRAMs at the
+# east end, 0.5 ns ahead of their registers at the slow corner, and a chain every 335 um 2.17 ns.
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set root_x [expr {[$port_box xMax] + 2000}]
+set root_y [$port_box yMin]
 set sram_clock [new_clock_net sram_clock]
-set branch_count [expr {([llength $leaf_nets] + 3) / 4}]
-for {set branch 0} {$branch < $branch_count} {incr branch} {
-  set members [lrange $leaf_nets [expr {$branch * 4}] [expr {$branch * 4 + 3}]]
+clock_buffer sram_clock_root sg13g2_buf_16 $core_clock $sram_clock $root_x $root_y
+set spacing [expr {450.0 * $micron}]
+set descent_x [expr {($corner_x - $channel / 2.0) * $micron}]
+proc point_along {path along} {
+  foreach {x0 y0} [lrange $path 0 1] break
+  foreach {x1 y1} [lrange $path 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$along <= $length} {
+      if {$length == 0} { return [list $x0 $y0] }
+      return [list [expr {$x0 + ($x1 - $x0) * $along / $length}] [expr {$y0 + ($y1 - $y0) * $along / $length}]]
+    }
+    set along [expr {$along - $length}]
+    set x0 $x1
+    set y0 $y1
+  }
+  return [list $x0 $y0]
+}
+set branch 0
+foreach members $branches {
   set branch_net [new_clock_net "sram_clock_branch_$branch"]
   set x 0.0
   set y 0.0
@@ -140,10 +188,42 @@ for {set branch 0} {$branch < $branch_count} {incr branch} {
     set x [expr {$x + $leaf_x / [llength $members]}]
     set y [expr {$y + $leaf_y / [llength $members]}]
   }
-  clock_buffer "sram_clock_branch_buffer_$branch" sg13g2_buf_16 $sram_clock $branch_net $x $y
+  set turn_x [expr {min($x, $descent_x)}]
+  set path [list $root_x $root_y $turn_x $root_y $turn_x $y $x $y]
+  set length [expr {abs($turn_x - $root_x) + abs($y - $root_y) + abs($x - $turn_x)}]
+  set stages [expr {max(1, int(ceil($length / $spacing)))}]
+  set input $sram_clock
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    lassign [point_along $path [expr {$stage * $length / $stages}]] stage_x stage_y
+    set stage_net [new_clock_net "sram_clock_branch_${branch}_stage_$stage"]
+    clock_buffer "sram_clock_branch_${branch}_repeater_$stage" sg13g2_buf_16 $input $stage_net $stage_x $stage_y
+    set input $stage_net
+  }
+  clock_buffer "sram_clock_branch_buffer_$branch" sg13g2_buf_16 $input $branch_net $x $y
+  puts [format "SRAM clock branch %d: %d SRAM leaves, %.0f um from the root, %d repeaters" \
+    $branch [llength $members] [expr {$length / $micron}] [expr {$stages - 1}]]
+  incr branch
 }
-set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-clock_buffer sram_clock_root sg13g2_buf_16 $core_clock $sram_clock [expr {[$port_box xMax] + 2000}] [$port_box yMin]
+
+# The register trees' root follows five sg13g2_buf_16 beside the port, so every register of clk_core
+# is clocked about 0.38 ns (slow) and 0.17 ns (fast) later while the SRAM tree starts at the port.
+# Without them the table SRAMs at the east end, 3.3 mm from the port, led the registers that drive
+# them by 0.81 ns at the slow corner and 0.22 ns at the fast one, on placement's estimate: the
+# chain's wires do not speed up with the corner as the registers' tree of cells does. The delay is
+# common to every register path, and the port budgets count from the registers' mean arrival.
+set register_root [new_clock_net clk_core_register_root]
+foreach iterm [$core_clock getITerms] {
+  if {[[$iterm getInst] getName] eq "sram_clock_root"} continue
+  $iterm disconnect
+  $iterm connect $register_root
+}
+set input $core_clock
+for {set stage 1} {$stage <= 5} {incr stage} {
+  set stage_net [expr {$stage == 5 ? $register_root : [new_clock_net "clk_core_register_delay_$stage"]}]
+  clock_buffer "clk_core_register_delay_buffer_$stage" sg13g2_buf_16 $input $stage_net \
+    [expr {$root_x + $stage * 6000}] $root_y
+  set input $stage_net
+}
 repair_clock_nets
 
 
@@ -204,7 +284,9 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      incr buffers
+      # a buffer counts only if it drives something
+      set output [[[$iterm getInst] findITerm X] getNet]
+      if {$output ne "NULL" && [llength [$output getITerms]] > 1} { incr buffers }
     } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
       lappend sinks $iterm
     }
@@ -220,7 +302,7 @@ foreach net [$block getNets] {
     incr x $sink_x
     incr y $sink_y
   }
-  clock_buffer "[$net getName]_sink_buffer" sg13g2_buf_8 $net $leaf_net \
+  clock_buffer "[$net getName]_sink_buffer" sg13g2_buf_4 $net $leaf_net \
     [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
   incr isolated [llength $sinks]
 }
@@ -249,37 +331,53 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     }
     if {[llength $over] == 0} continue
     set driver_master [expr {$driver eq "NULL" ? "port" : [[[$driver getInst] getMaster] getName]}]
-    if {$driver_master eq "sg13g2_buf_8"} {
-      [$driver getInst] swapMaster $strong_buffer
+    if {$driver_master in {sg13g2_buf_4 sg13g2_buf_8}} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16} $driver_master]]
       incr repaired
       continue
     }
     if {$driver_master ni {port sg13g2_buf_16}} continue
-    set x 0
-    set y 0
-    foreach iterm $over {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    set x [expr {$x / [llength $over]}]
-    set y [expr {$y / [llength $over]}]
     if {$driver eq "NULL"} {
       set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-      set over [lmap iterm [$net getITerms] { set iterm }]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    } else {
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
+      set repeater_net [new_clock_net "[$net getName]_repeated_$pass"]
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $repeater_net
+      }
+      clock_buffer "[$net getName]_repeater_$pass" sg13g2_buf_16 $net $repeater_net \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr repaired
+      continue
     }
-    set repeater_net [new_clock_net "[$net getName]_repeated_$pass"]
+    # The loads that are over go in groups by their quadrant around the driver, each behind a repeater
+    # halfway to the group's centre. One repeater for loads on both sides of the driver had landed on
+    # the driver itself, and six passes stacked six repeaters there (0.6 ns on the SRAMs' east branch).
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set groups {}
     foreach iterm $over {
-      $iterm disconnect
-      $iterm connect $repeater_net
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      dict lappend groups "[expr {$load_x >= $driver_x}][expr {$load_y >= $driver_y}]" $iterm
     }
-    clock_buffer "[$net getName]_repeater_$pass" sg13g2_buf_16 $net $repeater_net $x $y
+    set group_index 0
+    foreach key [lsort [dict keys $groups]] {
+      set members [dict get $groups $key]
+      set x 0
+      set y 0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+      }
+      set x [expr {($x / [llength $members] + $driver_x) / 2}]
+      set y [expr {($y / [llength $members] + $driver_y) / 2}]
+      set repeater_net [new_clock_net "[$net getName]_repeated_${pass}_$group_index"]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $repeater_net
+      }
+      clock_buffer "[$net getName]_repeater_${pass}_$group_index" sg13g2_buf_16 $net $repeater_net $x $y
+      incr group_index
+    }
     incr repaired
   }
   puts "clock slew, pass $pass: $repaired nets repaired"

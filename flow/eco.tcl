@@ -1,4 +1,7 @@
-# Timing and electrical ECO round on a routed database (ECO_IN to ECO_OUT), with extracted parasitics
+# One ECO round on a routed database (ECO_IN to ECO_OUT), on the extracted parasitics of
+# flow/eco_extract.tcl: clock buffers upsized where the slew is high, electrical, setup and hold repair
+# with the round's margins and without the weakest buffer, the new cells sized again on placement's
+# wire estimate, and the touched nets routed again. A round with nothing to repair copies its input.
 source [file join [file dirname [info script]] load.tcl]
 set out $::env(OUT_DIR)
 set reports $out/reports
@@ -20,15 +23,47 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Nothing to repair: no setup or hold miss in func with the scan paths freed (the view that the repair
+# below takes), no electrical miss and no clock-tree pin over 140 ps at the slow corner. The round
+# then writes its input unchanged, since a detailed route over an unchanged database takes about
+# 12 minutes for nothing.
+proc worst_clock_pin_slew {} {
+  set worst 0.0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+set test_inputs [get_ports {scan_en scan_in[*]}]
+unset_case_analysis $test_inputs
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set clock_slew [worst_clock_pin_slew]
+set_case_analysis 0 $test_inputs
+puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, clock pins up to %.1f ps" \
+  $setup_slack $hold_slack $slew_misses $cap_misses [expr {$clock_slew * 1000}]]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0 && $clock_slew <= 0.14} {
+  puts "eco: nothing to repair, $stage_in written as $stage_out"
+  file copy -force $out/$stage_in.odb $out/$stage_out.odb
+  exit
+}
+
 # Places and masters before the edits
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Clock buffers whose loads see over 140 ps of slew at the slow corner become sg13g2_buf_16, so the
-# trees stay under the 150 ps limit at every corner
-set strong_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+# Clock buffers whose loads see over 140 ps of slew at the slow corner get the next size up, to
+# sg13g2_buf_16 at most, so the trees stay under the 150 ps limit at every corner
+set next_size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set upsize {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -42,21 +77,33 @@ foreach net [$block getNets] {
     set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
     set worst [expr {max($worst, $slew)}]
   }
-  if {$worst > 0.14 && $driver ne "NULL" && [[$driver getMaster] getName] eq "sg13g2_buf_8"} {
+  if {$worst > 0.14 && $driver ne "NULL" && [dict exists $next_size [[$driver getMaster] getName]]} {
     dict set upsize [$driver getName] $driver
   }
 }
-dict for {name inst} $upsize { $inst swapMaster $strong_buffer }
-puts "eco: [dict size $upsize] clock buffers become sg13g2_buf_16"
+dict for {name inst} $upsize {
+  $inst swapMaster [[ord::get_db] findMaster [dict get $next_size [[$inst getMaster] getName]]]
+}
+puts "eco: [dict size $upsize] clock buffers upsized"
 
 # Repair: electrical limits and setup in func with the round's margins (ECO_MARGIN_PCT, ECO_SETUP_MARGIN),
 # hold in func with the scan paths freed, then hold in shift for the scan ports
+set_dont_use sg13g2_buf_1
 remove_fillers
 source [file join [file dirname [info script]] bank_routing.tcl]
 bank_capacity_adjustments
 global_route -start_incremental
-set test_inputs [get_ports {scan_en scan_in[*]}]
 unset_case_analysis $test_inputs
+repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin 0.05
+
+# The nets that the repair makes have no extracted parasitics, and the resizer takes them for
+# wire-load nets: in run closure an sg13g2_buf_1 added by the second round drove 677 fF once routed,
+# and the setup slack fell from -0.58 to -3.69 ns. A round adds no sg13g2_buf_1, and its new cells
+# are sized again on placement's estimate of their wires. (Global-route estimates here stopped at
+# an incomplete route of the congested incremental global route, RSZ-0074.)
+estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin 0.05
@@ -98,7 +145,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 
 [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] setType CORE
-global_route -end_incremental -congestion_report_file $reports/${stage_out}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage_out}_congestion.rpt
 close_banks
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,4 +1,4 @@
-# Global route and antenna diodes
+# Global route, the guides for the detailed router
 source [file join [file dirname [info script]] load.tcl]
 set out $::env(OUT_DIR)
 set reports $out/reports
@@ -18,40 +18,28 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # The global router takes a CLASS BLOCK macro as closed on every routing layer, Metal5 included,
-# although the banks obstruct nothing above Metal4. With Metal3 and Metal4 really closed there, nothing
-# could cross a bank. The 2P master is a core cell for this command only, and the detailed router
-# reads its real obstructions.
-set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
-$bank_master setType CORE
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
-$bank_master setType BLOCK
+# although the banks obstruct nothing above Metal4, so the 2P master is a core cell while it routes
+# and the detailed router reads its real obstructions. The banks' capacity on Metal2 to Metal5 is
+# taken away by region adjustments before the router builds its grid (flow/bank_routing.tcl): without
+# them this stage planned Metal3 and Metal4 over the banks and the detailed router went round them,
+# 67 nets over 0.3 pF after the route of run closure.
+# With the banks closed, a few dozen overflows remain where the routes cross the easternmost bank
+# between the TopMetal1 straps' via stacks (60 after ten extra iterations in a trial): they are left
+# to the detailed router, which sees the real obstructions.
+# The tree builder gives its root nets a non-default rule (double spacing). Where those nets meet
+# the overflows, the global router takes the rule off one net at a time and starts its extra
+# iterations again, a minute each time (trial). The clock nets keep the default rule.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+source [file join [file dirname [info script]] bank_routing.tcl]
+open_banks_for_global_route
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose -allow_congestion -congestion_iterations 10
+close_banks
 
-# Repair on the global routes
-# Long nets read up to 0.9 ns slower here than on placement's estimate. The repair runs inside an
-# incremental global route, with the clock gates fixed above the strip's keep-out.
-set block [ord::get_db_block]
-set clock_gates [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { set inst } else continue
-}]
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-global_route -start_incremental
-set test_inputs [get_ports {scan_en scan_in[*]}]
-unset_case_analysis $test_inputs
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 $test_inputs
-foreach gate $clock_gates { $gate setPlacementStatus FIRM }
-detailed_placement
-foreach gate $clock_gates { $gate setPlacementStatus PLACED }
-$bank_master setType CORE
-global_route -end_incremental -congestion_report_file $reports/route_congestion_incremental.rpt
-$bank_master setType BLOCK
-
-# Antenna diodes, from the global routes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# No repair on the global routes: with the overflows left, the resizer's incremental global route
+# stopped (GRT-0232) and its repair did nothing (trial). Setup and hold were repaired with a margin on
+# placement's estimate after the tree, and the ECO rounds repair on extracted parasitics.
 check_placement -verbose
 
 write_db $out/6_1_groute.odb

@@ -163,8 +163,8 @@ source [file join [file dirname [info script]] bank_routing.tcl]
 open_banks_for_global_route
 # Under the banks the strip takes 16 of the ring node's 42 rows, and its cells crowd the 26 rows that
 # are left. The global route keeps overflows there, one track each on Metal3 to Metal5 in the first
-# trial (99), which the detailed router absorbed. Fifty extra iterations removed none of them and took
-# 20 minutes each time the router started them again, so it stops after 15.
+# trial (99), which the detailed router absorbed. Fifty extra iterations still left 99 of them and
+# took 20 minutes each time the router started them again, so it stops after 15.
 global_route -congestion_report_file $reports/strip_congestion.rpt -verbose -allow_congestion -congestion_iterations 15
 close_banks
 

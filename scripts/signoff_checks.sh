@@ -1,44 +1,50 @@
 #!/usr/bin/env bash
-# Sign-off of both revisions and the project's own checks on their final databases.
-# SIGNOFF_ARGS is passed to both sign-off runs (for example --record).
+# Sign-off of one revision and the project's own checks on its final database.
+# $1: scan_converter (revision A) or scan_converter_strip (revision B). SIGNOFF_ARGS is passed to
+# the sign-off run (for example --record).
 set -u
 cd "$(dirname "$0")/.."
+revision=${1:?revision: scan_converter or scan_converter_strip}
 
 source scripts/steps.sh
 
-# The two sign-off runs take longest, so they go first and side by side
+# The sign-off run takes longest, so it goes first, beside the own checks
 mkdir -p build
-signoff run signoff/scan_converter.toml ${SIGNOFF_ARGS:-} > build/signoff_scan_converter.log 2>&1 &
-revision_a=$!
-signoff run signoff/scan_converter_strip.toml ${SIGNOFF_ARGS:-} > build/signoff_scan_converter_strip.log 2>&1 &
-revision_b=$!
+signoff run signoff/$revision.toml ${SIGNOFF_ARGS:-} > build/signoff_$revision.log 2>&1 &
+signoff_run=$!
 
-# Revision A
-step scan_shift make scan-shift
-step scan_shift_bad make scan-shift-bad
-step four_state make four-state
-step four_state_bad make four-state-bad
-step utilization make utilization
-step utilization_bad make utilization-bad
-step floorplan env CHECK_DB=build/scan_converter/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
-step clock_tree make clock-tree
-step clock_tree_bad make clock-tree-bad
-
-# Revision B
-step strip make check-strip
-step strip_bad make check-strip-bad
-step utilization_strip make utilization-strip
-step scan_shift_strip make scan-shift-strip
-step clock_tree_strip make clock-tree-strip
+case $revision in
+  scan_converter)
+    step scan_shift make scan-shift
+    step scan_shift_bad make scan-shift-bad
+    step four_state make four-state
+    step four_state_bad make four-state-bad
+    step utilization make utilization
+    step utilization_bad make utilization-bad
+    step floorplan env CHECK_DB=build/scan_converter/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+    step clock_tree make clock-tree
+    step clock_tree_bad make clock-tree-bad
+    ;;
+  scan_converter_strip)
+    step strip make check-strip
+    step strip_bad make check-strip-bad
+    step utilization_strip make utilization-strip
+    step scan_shift_strip make scan-shift-strip
+    step clock_tree_strip make clock-tree-strip
+    ;;
+  *)
+    echo "unknown revision $revision"
+    exit 2
+    ;;
+esac
 
 finish() {
-  wait "$1"
+  wait "$signoff_run"
   local status=$?
-  tail -n 40 "$2"
+  tail -n 40 build/signoff_$revision.log
   return $status
 }
-step signoff finish $revision_a build/signoff_scan_converter.log
-step signoff_strip finish $revision_b build/signoff_scan_converter_strip.log
+step signoff finish
 
-echo "$passed passed, $failed failed"
+echo "$revision: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

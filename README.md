@@ -71,10 +71,10 @@ uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and P
 ## Use
 
     make place              # synthesis, floorplan, power grid, placement (build/scan_converter/)
-    make final gds          # clock trees, global and detailed route, two ECO rounds, final database and GDS
+    make final gds          # clock trees, global and detailed route, four ECO rounds, final database and GDS
     make strip-gds          # revision B from revision A's final database (build/scan_converter_strip/)
     make views              # LEF, Liberty (slow, typ, fast), pin file and SDC of both revisions
-    make signoff            # all of it, then both sign-off runs and the project's own checks
+    make -j2 signoff        # all of it, then both sign-off runs and the project's own checks
     make check-floorplan    # floorplan and scan targets on the placed database
     make model              # regenerate tests/cases from the reference model
     bash .ci/run            # the landing checks: the test command
@@ -83,9 +83,10 @@ uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and P
 through placement, `signoff run --early` on the placed database and the floorplan check with its bad input, and
 ends with a line `N passed, N failed`.
 
-`make signoff` (scripts/signoff_checks.sh) runs `signoff run` on signoff/scan_converter.toml and
-signoff/scan_converter_strip.toml side by side, and the project's own checks, which cover what the command does not.
-Each is seen to fail on a bad input in the same run.
+`make -j2 signoff` builds both revisions and their views, and for each revision (targets signoff-a and
+signoff-b, scripts/signoff_checks.sh) runs `signoff run` on its configuration beside the project's own checks,
+which cover what the command does not; with -j2, revision A's sign-off runs while revision B is built. Each own
+check is seen to fail on a bad input in the same run.
 
 | Own check | Script | Bad input |
 |---|---|---|
