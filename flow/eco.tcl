@@ -153,7 +153,7 @@ global_connect
 detailed_route -output_drc $reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1

@@ -12,32 +12,35 @@ set block [ord::get_db_block]
 
 # Global route
 # Metal2 carries most pin access on this kit, so it keeps the least capacity for through routes.
+# Metal5 keeps all its capacity: it is the only signal layer over the banks, and where the routes
+# cross the easternmost bank between the TopMetal1 straps' via stacks, an adjustment of 0.15 left 77
+# overflows after ten extra iterations and the detailed router took over 8 minutes an iteration from
+# its tenth on; without it the global route ended with none after 40 (trials on this stage's tree).
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.0
 
 # The global router takes a CLASS BLOCK macro as closed on every routing layer, Metal5 included,
 # although the banks obstruct nothing above Metal4, so the 2P master is a core cell while it routes
-# and the detailed router reads its real obstructions. The banks' capacity on Metal2 to Metal5 is
+# and the detailed router reads its real obstructions. The banks' capacity on Metal2 to Metal4 is
 # taken away by region adjustments before the router builds its grid (flow/bank_routing.tcl): without
 # them this stage planned Metal3 and Metal4 over the banks and the detailed router went round them,
 # 67 nets over 0.3 pF after the route of run closure.
-# With the banks closed, a few dozen overflows remain where the routes cross the easternmost bank
-# between the TopMetal1 straps' via stacks (60 after ten extra iterations in a trial): they are left
-# to the detailed router, which sees the real obstructions.
+# Any overflow that the extra iterations leave goes to the detailed router, which sees the real
+# obstructions.
 # The tree builder gives its root nets a non-default rule (double spacing). Where those nets meet
 # the overflows, the global router takes the rule off one net at a time and starts its extra
-# iterations again, a minute each time (trial). The clock nets keep the default rule.
+# iterations again, a minute each time (trial), so the clock nets are routed with the default rule.
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 source [file join [file dirname [info script]] bank_routing.tcl]
 open_banks_for_global_route
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose -allow_congestion -congestion_iterations 10
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose -allow_congestion -congestion_iterations 40
 close_banks
 
-# No repair on the global routes: with the overflows left, the resizer's incremental global route
+# No repair on the global routes: with overflows left, the resizer's incremental global route
 # stopped (GRT-0232) and its repair did nothing (trial). Setup and hold were repaired with a margin on
 # placement's estimate after the tree, and the ECO rounds repair on extracted parasitics.
 check_placement -verbose

@@ -15,10 +15,11 @@ check_placement -verbose
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas that the detailed routes still break get diodes in place of fillers, and the router
-# connects them, up to three rounds
+# connects them, up to three rounds. The diodes' incremental global route allows congestion, or it
+# marks the guides congested and the detailed router refuses them (DRT-0352, strip trial).
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -158,7 +158,7 @@ foreach net [$block getNets] {
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.0
 source [file join [file dirname [info script]] bank_routing.tcl]
 open_banks_for_global_route
 # Under the banks the strip takes 16 of the ring node's 42 rows, and its cells crowd the 26 rows that
@@ -175,7 +175,7 @@ global_connect
 detailed_route -output_drc $reports/strip_drc.rpt -droute_end_iter 64 -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route -output_drc $reports/strip_drc.rpt -droute_end_iter 64 -verbose 1
