@@ -12,8 +12,9 @@ The testbench runs are named as in the testbench (tests of design.json and the e
 ``incomplete_wrap``), and all of them pass. The model checks are those of the reference model.
 The layout findings name the runs in runs/ that cover them: the trial placement (run
 placement_trial), the two full passes of revision A (runs first_pass and second_pass), the rebuild
-from a clean checkout aimed at closing revision A (run closure), and the strip change (runs strip_trial
-and strip). SR-1 remains open.
+from a clean checkout aimed at closing revision A (run closure), its rework (run rework, whose route
+had not converged at the end of its session) and the strip change (run strip_trial). SR-1 remains
+open.
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +69,8 @@ and strip). SR-1 remains open.
        check, the utilization script on the routed databases of runs first_pass (54.9% on the
        trial outline), eco (51.95%) and closure, and the strip script, which measures the depth
        again on revision A's rows (16 rows, 7.266% of the row area in run strip_trial). Revision
-       B's utilization on its routed database is the strip check of run strip.
+       B's utilization on its routed database is measured by the same script in ``make signoff``
+       (utilization-strip); no revision B has been built from a final revision A yet.
    * - DR-7
      - Ring-node clock gates placed beside their flops at the south edge lie in the strip, which
        revision B may not move.

@@ -161,7 +161,11 @@ both must run while either reset is asserted.
 
 Revision B's latencies have not been measured yet. The specification's clock-tree targets are not
 all met in run closure (slew, skew and the SRAM lead at the slow corner, the SRAM lead at the fast
-corner), as signoff/pending lists.
+corner), as signoff/pending lists. The clock-tree stage has since changed: the registers of
+``clk_core`` now sit behind five sg13g2_buf_16 at the port, so that the SRAMs lead them by the
+specification's figures, and on placement's estimate their arrival is 3.05 to 3.60 ns (slow), 2.02
+to 2.40 ns (typical) and 1.44 to 1.78 ns (fast) in run rework; ``clk_ring`` is unchanged. The table
+above will be replaced by the figures of the next routed revision A.
 
 Resets
 ======

@@ -1,14 +1,13 @@
 # Global-route view of the beam buffer banks for the route, ECO and strip stages
 # The global router takes a CLASS BLOCK macro as closed on every layer, Metal5 included, so the 2P
-# master is a core cell while it routes. The banks close Metal2 to Metal4, so those layers lose their
-# capacity over each bank, inside a margin that keeps the pin edge open. Metal5 keeps its capacity:
-# the via stacks from the banks' supply bars up to the TopMetal1 straps are small obstructions that
-# the detailed router goes round, and a Metal5 adjustment of 0.3 or 0.15 over the banks left 54 to
-# 437 overflows on the crossing of the easternmost bank (trial on the tree of this stage). Without this the global
-# router planned Metal3 and Metal4 over the banks, and the detailed router went round them: 67 nets
-# over 0.3 pF after the route of run closure, 694 fF on a two-pin net with 384 um between its pins.
-# The adjustments must be set before the global router builds its grid. The master must be a core
-# cell only while the router runs, since legalization and its checks take a core cell off the sites.
+# master is a core cell while it routes; its own obstructions then keep Metal2 to Metal4 off the
+# banks. The region adjustments below were meant to take that capacity away, but they change
+# nothing: on the tree of run rework the global route gave the same demand (569,478) and wire length
+# (5,611,622 um) without them, with them, and with obstructions on Metal2 to Metal4 over the banks in
+# their place. Run closure's reading, that the global router planned Metal3 and Metal4 over the
+# banks, is therefore not shown. They stay until a run without them has been through the ECO and
+# strip stages. The master must be a core cell only while the router runs, since legalization and
+# its checks take a core cell off the sites.
 proc bank_capacity_adjustments {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]

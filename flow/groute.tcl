@@ -15,7 +15,9 @@ set block [ord::get_db_block]
 # Metal5 keeps all its capacity: it is the only signal layer over the banks, and where the routes
 # cross the easternmost bank between the TopMetal1 straps' via stacks, an adjustment of 0.15 left 77
 # overflows after ten extra iterations and the detailed router took over 8 minutes an iteration from
-# its tenth on; without it the global route ended with none after 40 (trials on this stage's tree).
+# its tenth on; without it the global route ended with none after 40 (trials on this stage's tree),
+# and the detailed router was as slow (run rework: 111 violations after 19 iterations, on Metal5 over
+# the easternmost bank).
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
@@ -23,10 +25,8 @@ set_global_routing_layer_adjustment Metal5 0.0
 
 # The global router takes a CLASS BLOCK macro as closed on every routing layer, Metal5 included,
 # although the banks obstruct nothing above Metal4, so the 2P master is a core cell while it routes
-# and the detailed router reads its real obstructions. The banks' capacity on Metal2 to Metal4 is
-# taken away by region adjustments before the router builds its grid (flow/bank_routing.tcl): without
-# them this stage planned Metal3 and Metal4 over the banks and the detailed router went round them,
-# 67 nets over 0.3 pF after the route of run closure.
+# and its own obstructions keep Metal2 to Metal4 off the banks (flow/bank_routing.tcl: the region
+# adjustments made there change nothing, run rework).
 # Any overflow that the extra iterations leave goes to the detailed router, which sees the real
 # obstructions.
 # The tree builder gives its root nets a non-default rule (double spacing). Where those nets meet

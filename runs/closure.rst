@@ -27,6 +27,10 @@ scripts/clock_tree.tcl for each corner are in the table below.
 Routing round the banks
 -----------------------
 
+(Run rework later showed that the region adjustments named below change nothing in the global route,
+and that the global router already keeps Metal2 to Metal4 off the banks; the reading of this section
+is not shown. See runs/rework.rst.)
+
 With the new synthesis (59,999 cells against 60,080) the routed wire grew from 3.96 m (run eco) to
 4.26 m, and 67 nets carried more than 0.3 pF against 6 before. A global route of the two placed
 databases without the bank setting of the route stage gave 6.64 m and 3,304 overflows for the new

@@ -82,8 +82,19 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - 0
      - 1.33 (52.72%)
      - closure.rst, rtl_names.rst
+   * - rework
+     - clean rebuild of revision A with the reworked clock tree, global route and ECO script; stopped
+       in detailed route (111 violations after 19 iterations, Metal5 over the easternmost bank)
+     - -2.57 (global route)
+     - -51.75 (global route)
+     - not measured
+     - 0
+     - not measured
+     - 1.28 (50.59%, after the clock tree)
+     - rework.rst
    * - strip_trial
-     - strip change on run eco's database, to detailed route
+     - strip change on run eco's database, to detailed route; again on run closure's (two starts,
+       stopped in detailed route)
      - not measured
      - not measured
      - not measured

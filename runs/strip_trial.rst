@@ -45,5 +45,22 @@ a core cell for it. The strip's global route and every ECO round now take that c
 the banks (flow/bank_routing.tcl, see the run record *Closure from a clean build*), and the strip's
 global route stops its overflow iterations after 15.
 
-Not done in the trials: an ECO round, sign-off and the strip checks on a routed revision B. They
-were run on the final revision B (run strip).
+Second trial, on run closure's final database
+----------------------------------------------
+
+The strip stage ran again on run closure's final revision A (thread count 6), with the banks closed
+to the global router. It removed the same 16 rows (60.48 um, 7.266% of the row area), moved 38 south
+pins, and moved 3,495 of 74,012 standard cells out of the strip (4.72%). With Metal5 reduced by 0.15,
+its detailed route went to one violation in about 36 iterations and two hours, and the antenna round
+after it then stopped::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+``repair_antennas`` had marked the guides congested, which it does unless it allows congestion; the
+route, ECO and strip stages now pass ``-allow_congestion`` to it. A third start with Metal5 at its
+full capacity ended its global route with no overflow, and its detailed router stood at 141
+violations after 18 iterations when the session ended, with the same slow iterations as revision A's
+route stage in run rework (runs/rework.rst).
+
+Not done in the trials: an ECO round, sign-off and the strip checks on a routed revision B. No
+revision B has been built from a final revision A.

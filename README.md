@@ -11,14 +11,23 @@ ring on its own 25 MHz clock. Revision A is the first stepping's full L outline.
 ![Revision A, routed (run closure)](runs/closure.png)
 
 The picture is revision A as rebuilt from a clean checkout in run `closure` (runs/closure.rst). The RTL is frozen.
-The design is **not signed off**: `signoff run signoff/scan_converter.toml` ends with setup and electrical misses
-on nets that the route stage laid round the banks at the inner corner of the L, and the project's own utilization
-and clock-tree checks miss by small margins. The sign-off run ended SIGNOFF FAIL with 26 checks passed and
-`slack`, `electrical` and `ir` failed; `ir` failed on a feed point off the end of a strap, and passed once the
-points were taken from the strap pieces. The workload's power is 78.3 mW. Every miss stands in signoff/pending with its figure. Revision B
-(the strip change), its sign-off and the release 1.0 are not done: the strip script, its checks and its sign-off
-configuration exist and were tried on the older database of run eco (runs/strip_trial.rst), but no revision B has
-been built from the final revision A yet, so no picture or figure of revision B is given.
+The design is **not signed off**. Run `closure`, the last one through sign-off, ended SIGNOFF FAIL with 26 checks
+passed and `slack`, `electrical` and `ir` failed: setup and slew misses on nets that the route stage laid round the
+banks at the inner corner of the L; `ir` failed on a feed point off the end of a strap, and passed once the points
+were taken from the strap pieces. The project's own utilization and clock-tree checks missed by small margins. Every
+miss stands in signoff/pending with its figure.
+
+The scripts have since been changed at those causes (run `rework`, runs/rework.rst): the clock-tree stage (smaller
+leaves, no dummy loads, the slew repair's stacked repeaters and the SRAMs' early clock), the route stage's global
+route and one ECO script for every round. On placement's estimate the new
+tree meets every clock-tree target, and the utilization after the clock-tree stage fell from 52.13% to 50.59%. Run
+`rework`'s detailed route did not converge within the session: the routes that cross the easternmost bank have only
+Metal5, and the TopMetal1 straps' via stacks there take part of it. The same run showed that closing Metal2 to Metal4
+over the banks for the global router changes nothing (the banks' own obstructions do it already), so run `closure`'s
+reading of its long nets was wrong. So the current scripts have no routed or signed
+figures yet, and the table below is run `closure`'s. Revision B (the strip change), its sign-off and release 1.0
+are not done; the strip script, its checks and its sign-off configuration exist and were tried on older databases
+(runs/strip_trial.rst).
 
 ## Targets and results
 
