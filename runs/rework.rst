@@ -213,7 +213,12 @@ stage is unchanged. Ways to try next, each judged at the detailed route of this 
 * the global router's view of Metal5 at the via-stack columns over the banks corrected, so that it
   counts only the tracks that the stacks leave (the detailed router's shorts say that it counts
   more). Region adjustments closing whole global-route cells of every other row there (768
-  regions) also left the demand at 569,478, so they do not serve; obstructions are untried;
+  regions) also left the demand at 569,478, so they do not serve. Metal5 obstructions in the same
+  768 places, for the global route only, did change it: no overflow, but 6.40 m of wire against
+  5.61 m, and the detailed router, stopped after six iterations, had 627 violations against 497, all
+  but one on Metal5 and now over every bank (157 over the easternmost). So once the global router
+  sees the via stacks, Metal5 over the bank row is short everywhere, and the cure lies in the
+  floorplan or the grid rather than in the router's settings;
 * fewer via stacks over the banks' interiors, with every supply shape of each bank still reached,
   and the drop measured again;
 * run closure's route-stage settings, which converged in 38 minutes, with the nets that are much
