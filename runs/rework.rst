@@ -188,8 +188,8 @@ the second start, with none:
 
 Run closure's route had converged to 2 violations by its nineteenth iteration and to none at its
 end, 38 minutes in all; in run rework the iterations from the tenth on took 4.5 to 26 minutes each,
-and about two hours and twenty minutes after it started the router stood at 111 after its
-nineteenth iteration; the session ended during the twentieth. A separate detailed route of the
+and about two hours and a half after it started the router stood at 111 after its nineteenth and
+again after its twentieth iteration; the session ended during the twenty-first. A separate detailed route of the
 same global route, stopped after six iterations, wrote its violations: 489 of 497 are on Metal5, 424 of them over the
 easternmost bank (x from 1,500 to 1,700 um, y from 150 to 870 um), 90 of them shorts against the
 VDD and VSS via stacks of the strap pair at x = 1,607.6 um, and the rest between signal nets. The
