@@ -536,7 +536,14 @@ The four pairs take 1479.76 um of the 1760.16 um of the west part, from (184.40,
 y = 861.59 um, and end one channel short of the notch edge, so that the voxel handshake pins there
 stay reachable and the gap holds a strap pair. The pin edges keep a halo of 5 um, which leaves 86 um
 in each channel for the capture flops, the word select, the axial interpolation and the tie cells.
-The channels carry the vertical buses on Metal2 and Metal4.
+The channels carry the vertical buses on Metal2 and Metal4. Since Metal5 runs east-west, a net whose
+pins lie along a channel has only the channel's Metal2 and Metal4, so the channels are kept for the
+pairs' own logic: the placement script holds the four pair channels and the one beside the inner
+corner to 40% during global placement (partial blockages, taken off before legalization). Packed to
+60% without them, with the trilinear interpolator's read selects in the channel of pair 3, the
+channels sent 61 nets more than 200 um round the banks at the global route; with them, none (run
+record *Clock trees and routing reworked*). The rows under the plane table take no cells, since its
+pins lie on its north edge.
 
 Write data enter the channels from the line interpolator above, the voxel coordinates enter from
 below and climb to the read address pins in the middle of the edge, and the four axial results leave
@@ -591,7 +598,10 @@ from TopMetal2 where its straps cross them, so the block draws nothing on TopMet
 SRAMs, the TopMetal1 straps are laid over the macros' Metal4 supply bars with via stacks where they
 overlap. The bars stand upright in the angle tables and the neighbour store, so the straps are
 aligned on them, and they lie across the straps in the rotated banks. There are no Metal5 straps,
-so Metal5 stays free for signals over the macros.
+so Metal5 stays free for signals over the macros. Over the banks each stack has one row of cuts
+(five Via4 and two TopVia1 cuts), 0.62 um of the bar's 4.42 um on Metal5: stacks as tall as the bars
+closed half the Metal5 tracks of every strap pair that a route crosses over a bank, and the detailed
+router's violations gathered there (run record *Clock trees and routing reworked*).
 
 The static drop is at most 3% per rail, 32.4 mV at 1.08 V, measured from the block's TopMetal1 pins.
 Taking 60 mW at 1.08 V (56 mA) as a working figure until the workload run gives the power, a Metal1

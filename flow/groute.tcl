@@ -12,12 +12,9 @@ set block [ord::get_db_block]
 
 # Global route
 # Metal2 carries most pin access on this kit, so it keeps the least capacity for through routes.
-# Metal5 keeps all its capacity: it is the only signal layer over the banks, and where the routes
-# cross the easternmost bank between the TopMetal1 straps' via stacks, an adjustment of 0.15 left 77
-# overflows after ten extra iterations and the detailed router took over 8 minutes an iteration from
-# its tenth on; without it the global route ended with none after 40 (trials on this stage's tree),
-# and the detailed router was as slow (run rework: 111 violations after 19 iterations, on Metal5 over
-# the easternmost bank).
+# Metal5 keeps all its capacity: it is the only signal layer over the banks. With 0.15 the routes that
+# cross the easternmost bank left 77 overflows after ten extra iterations (run rework's trials, with
+# the banks' via stacks still as tall as their bars; flow/pdn.tcl now gives them one row of cuts).
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15

@@ -26,7 +26,16 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # SRAMs
 # Their VDD!, VDDARRAY! and VSS! bars on Metal4 take via stacks up to the straps wherever the two meet:
 # across the bars of the rotated banks, along them on the tables and the neighbour store.
-define_pdn_grid -name srams -macro -cells $srams -starts_with POWER -grid_over_pg_pins
+# In the banks the bars lie east-west under the straps' columns. A stack as tall as the bar (4.42 um)
+# closes Metal5, the only signal layer over a bank, wherever a bar meets a strap, so a route crossing a
+# strap pair found half of its tracks shut (run rework: 489 of 497 detailed-route violations on
+# Metal5 over the banks, shorts against these stacks). One row of cuts (5 Via4 and 2 TopVia1 cuts a
+# stack) leaves 0.62 um of each bar to the stack.
+set bank_master [lsearch -inline -glob $srams RM_IHPSG13_2P_*]
+define_pdn_grid -name banks -macro -cells $bank_master -starts_with POWER -grid_over_pg_pins
+add_pdn_connect -grid banks -layers {Metal4 TopMetal1} -max_rows 1
+define_pdn_grid -name srams -macro -cells [lsearch -inline -all -not -glob $srams RM_IHPSG13_2P_*] \
+  -starts_with POWER -grid_over_pg_pins
 add_pdn_connect -grid srams -layers {Metal4 TopMetal1}
 
 pdngen

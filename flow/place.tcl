@@ -12,17 +12,48 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Supplies of every cell, the scan flops included
 global_connect
 
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+proc um {value} { expr {round($value * $::micron)} }
+
+# Bank channels
+# Metal5, the only signal layer over a bank, runs east-west, so a net whose pins lie along a channel
+# has only the channel's Metal2 and Metal4. Packed to 60% by the placer (the trilinear interpolator's
+# read selects in the channel of pair 3 and beside the inner corner), the channels sent 61 nets more
+# than 200 um round the banks at the global route (run rework's scripts). Partial blockages hold the
+# four pair channels and the one beside the inner corner to 40% during global placement; the
+# detailed placer would take them for full blockages, so they go before legalization.
+set channel_blockages {}
+set channel_x {}
+for {set pair 0} {$pair < 4} {incr pair} { lappend channel_x [expr {$bank_x + $pair * $pair_width + $bank_width}] }
+lappend channel_x [expr {$corner_x - $channel}]
+foreach x $channel_x {
+  set blockage [odb::dbBlockage_create $block [um $x] [um $bank_y] [um [expr {$x + $channel}]] [um $bank_top]]
+  $blockage setMaxDensity 40.0
+  lappend channel_blockages $blockage
+}
+
+# Under the plane table
+# The plane table stands above the strip with its pins on its north edge. Cells that the placer put in
+# the rows under it reached those pins only round the table's west end, 600 to 900 um of wire for
+# 140 to 240 um of span (trial). Those rows take no cells.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > [um $corner_y]} continue
+  odb::dbBlockage_create $block [expr {[$box xMin] - [um $macro_halo]}] 0 [um $width] [expr {[$box yMin] - [um $macro_halo]}]
+}
+
 # Global placement
 # The target density sits a little above the core's 52%, so the placer spreads cells evenly between
 # the macros instead of packing them at the channel mouths.
 global_placement -density 0.60 -timing_driven -routability_driven -skip_io
+foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
 
 # Clock gate keep-out
 # No clock gate may stand in the south strip that the second revision removes, nor in the row above
 # it, because the gates are frozen then. Gates that the placer put there move up to the first row
 # above the keep-out and stay fixed while the other cells are repaired and legalized.
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 set keepout [expr {round($keepout_top * $micron)}]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set clock_gates [lmap inst [$block getInsts] {
