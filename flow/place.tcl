@@ -37,12 +37,13 @@ foreach x $channel_x {
 # The plane table stands above the strip with its pins on its north edge. Cells that the placer put in
 # the rows under it reached those pins only round the table's west end, 600 to 900 um of wire for
 # 140 to 240 um of span (trial). Those rows take no cells.
+set plane_table {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist"} continue
-  set box [$inst getBBox]
-  if {[$box yMin] > [um $corner_y]} continue
-  odb::dbBlockage_create $block [expr {[$box xMin] - [um $macro_halo]}] 0 [um $width] [expr {[$box yMin] - [um $macro_halo]}]
+  if {$plane_table eq {} || [[$inst getBBox] yMin] < [[$plane_table getBBox] yMin]} { set plane_table $inst }
 }
+set box [$plane_table getBBox]
+odb::dbBlockage_create $block [expr {[$box xMin] - [um $macro_halo]}] 0 [um $width] [expr {[$box yMin] - [um $macro_halo]}]
 
 # Global placement
 # The target density sits a little above the core's 52%, so the placer spreads cells evenly between
