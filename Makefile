@@ -54,7 +54,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
 # Timing and electrical ECO on the routed database
-eco: $(BUILD)/6_5_eco.odb
+eco: $(BUILD)/6_6_eco.odb
 # Four rounds, each on the extracted parasitics of the one before; a round with nothing to repair
 # copies its input. The first one's margins are small, the later ones' cover what the extraction of
 # newly routed nets still added in run closure.
@@ -68,11 +68,20 @@ $(eval $(call eco_round,$(BUILD),6_route,6_2_eco,15,0.1))
 $(eval $(call eco_round,$(BUILD),6_2_eco,6_3_eco,30,0.3))
 $(eval $(call eco_round,$(BUILD),6_3_eco,6_4_eco,30,0.3))
 $(eval $(call eco_round,$(BUILD),6_4_eco,6_5_eco,30,0.3))
+# A last round for SRAM outputs over their capacitance limit, which the resizer cannot size and
+# whose buffers it places by an estimate that ignores the bank in between (flow/eco_macro_pins.tcl)
+# $(1): build folder, $(2): round's input stage, $(3): output stage
+define eco_pins_round
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_macro_pins.tcl flow/bank_routing.tcl $(CONSTRAINTS)
+	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
+	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_macro_pins.tcl 2>&1 | tee $(1)/$(3).log
+endef
+$(eval $(call eco_pins_round,$(BUILD),6_5_eco,6_6_eco))
 
 # Final database, DEF, netlist and timing on extracted parasitics
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/6_5_eco.odb flow/final.tcl $(CONSTRAINTS)
-	FINAL_IN=6_5_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+$(BUILD)/final.odb: $(BUILD)/6_6_eco.odb flow/final.tcl $(CONSTRAINTS)
+	FINAL_IN=6_6_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 # GDS
 gds: $(BUILD)/final.gds
@@ -136,10 +145,11 @@ $(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/bank_routin
 # Timing and electrical repair of revision B by buffering and sizing, two of revision A's ECO rounds
 $(eval $(call eco_round,$(BUILD_STRIP),7_1_strip,7_2_eco,30,0.3))
 $(eval $(call eco_round,$(BUILD_STRIP),7_2_eco,7_3_eco,30,0.3))
+$(eval $(call eco_pins_round,$(BUILD_STRIP),7_3_eco,7_4_eco))
 
 strip-final: $(BUILD_STRIP)/final.odb
-$(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_3_eco.odb flow/final.tcl $(CONSTRAINTS)
-	OUT_DIR=$(BUILD_STRIP) FINAL_IN=7_3_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_STRIP)/final.log
+$(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_4_eco.odb flow/final.tcl $(CONSTRAINTS)
+	OUT_DIR=$(BUILD_STRIP) FINAL_IN=7_4_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_STRIP)/final.log
 
 strip-gds: $(BUILD_STRIP)/final.gds
 $(BUILD_STRIP)/final.gds: $(BUILD_STRIP)/final.odb flow/stream.sh

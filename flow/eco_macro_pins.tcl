@@ -1,0 +1,112 @@
+# ECO round for the SRAMs' outputs on a routed database (ECO_IN to ECO_OUT), on the extracted
+# parasitics of flow/eco_extract.tcl. An SRAM output may drive 0.064 pF at most (the kit's Liberty).
+# The resizer cannot size an SRAM, and the buffers that it puts on such a net are placed by the
+# estimate of their wires, which ignores the bank in between: in run handoff a buffer stood 100 um
+# from its bank's pin edge, below the bank, and the routed net round the bank's corner loaded the
+# pin with 0.07 pF through four ECO rounds. Here each SRAM output over its limit gets an
+# sg13g2_buf_4 beside its pin, which takes the net's loads; only the new cells are legalized, and the
+# two nets are routed again. A round with no such pin writes its input unchanged.
+source [file join [file dirname [info script]] load.tcl]
+set out $::env(OUT_DIR)
+set reports $out/reports
+file mkdir $reports
+set stage_in $::env(ECO_IN)
+set stage_out $::env(ECO_OUT)
+read_db $out/$stage_in.odb
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+read_spef -corner slow $out/${stage_in}_slow.spef
+read_spef -corner fast $out/${stage_in}_fast.spef
+
+# SRAM outputs over their capacitance limit, from the timer's own list of violators at both corners
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 4
+set report [sta::redirect_string_end]
+set over {}
+foreach line [split $report "\n"] {
+  if {![string match "*(VIOLATED)*" $line]} continue
+  set path [lindex $line 0]
+  set slash [string last / $path]
+  set inst [$block findInst [string range $path 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "eco: no instance for the violating pin $path" }
+  if {![$inst isBlock]} continue
+  set iterm [$inst findITerm [string range $path [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} { error "eco: $path is no output of an SRAM" }
+  dict set over $path $iterm
+}
+set_case_analysis 0 [get_ports {scan_en scan_in[*]}]
+puts "eco: [dict size $over] SRAM outputs over their capacitance limit"
+if {[dict size $over] == 0} {
+  puts "eco: nothing to repair, $stage_in written as $stage_out"
+  file copy -force $out/$stage_in.odb $out/$stage_out.odb
+  exit
+}
+
+# A buffer beside each such pin, inside the channel that the pin edge faces
+remove_fillers
+source [file join [file dirname [info script]] bank_routing.tcl]
+bank_capacity_adjustments
+global_route -start_incremental
+set before [lmap inst [$block getInsts] { set inst }]
+set touched {}
+set count 0
+dict for {path iterm} $over {
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "eco: no shape for $path" }
+  set macro [[$iterm getInst] getBBox]
+  # One site width off the pin edge, away from the macro
+  if {$x <= [$macro xMin]} { set x [expr {$x - 2 * $micron}] } elseif {$x >= [$macro xMax]} { set x [expr {$x + 2 * $micron}] }
+  if {$y <= [$macro yMin]} { set y [expr {$y - 4 * $micron}] } elseif {$y >= [$macro yMax]} { set y [expr {$y + 4 * $micron}] }
+  incr count
+  set name [format "sram_output_buffer_%d" $count]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name $name -net_name ${name}_net
+  puts "eco: $name on $path at ([expr {$x / double($micron)}], [expr {$y / double($micron)}])"
+}
+
+# Legalization of the new cells only
+set locked {}
+foreach inst $before {
+  if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# The nets of the new buffers are routed again
+foreach inst [$block getInsts] {
+  if {![string match sram_output_buffer_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $touched] nets to route again"
+[[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] setType CORE
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage_out}_congestion.rpt
+close_banks
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_placement -verbose
+
+write_db $out/$stage_out.odb
