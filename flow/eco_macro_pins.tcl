@@ -30,13 +30,13 @@ set report [sta::redirect_string_end]
 set over {}
 foreach line [split $report "\n"] {
   if {![string match "*(VIOLATED)*" $line]} continue
-  set path [lindex $line 0]
-  set slash [string last / $path]
-  set inst [$block findInst [string range $path 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} { error "eco: no instance for the violating pin $path" }
-  if {![$inst isBlock]} continue
-  set iterm [$inst findITerm [string range $path [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} { error "eco: $path is no output of an SRAM" }
+  set path [lindex [split [string trim $line]] 0]
+  set pin [sta::find_pin $path]
+  if {$pin eq "NULL"} { error "eco: no pin for the violator line '$line'" }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} { error "eco: no instance pin for $path" }
+  if {![[$iterm getInst] isBlock]} continue
+  if {![$iterm isOutputSignal]} { error "eco: $path is no output of an SRAM" }
   dict set over $path $iterm
 }
 set_case_analysis 0 [get_ports {scan_en scan_in[*]}]
