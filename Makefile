@@ -116,10 +116,11 @@ utilization-bad: $(BUILD)/final.odb
 	grep -q "FAIL utilization .* is above 40%" $(BUILD)/utilization_bad.log
 
 # Clock trees of the final database at each corner: slew at every tree pin, insertion delay, skew and
-# the SRAMs' early clock, against the specification's targets; and the same with a limit that must fail
+# the SRAMs' early clock, against the specification's targets, every corner even after a failing one; and
+# the same with a limit that must fail
 clock-tree: $(BUILD)/final.odb
-	for corner in slow typ fast; do CLOCK_CORNER=$$corner CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_tree.tcl 2>&1 \
-	  | tee $(BUILD)/clock_tree_$$corner.log | grep -E "^(FAIL|slow|typ|fast|clock trees)" || exit 1; done
+	status=0; for corner in slow typ fast; do CLOCK_CORNER=$$corner CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/clock_tree.tcl 2>&1 \
+	  | tee $(BUILD)/clock_tree_$$corner.log | grep -E "^(FAIL|slow|typ|fast|clock trees)" || status=1; done; exit $$status
 
 clock-tree-bad: $(BUILD)/final.odb
 	! CLOCK_CORNER=slow CLOCK_SLEW_LIMIT=0.050 CLOCK_SPEF=$(BUILD)/clock_tree_slow.spef CHECK_DB=$(BUILD)/final.odb \
@@ -142,7 +143,8 @@ $(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/bank_routin
 	mkdir -p $(BUILD_STRIP)
 	OUT_DIR=$(BUILD_STRIP) STRIP_FROM=$(BUILD)/final.odb $(OPENROAD) flow/strip.tcl 2>&1 | tee $(BUILD_STRIP)/7_1_strip.log
 
-# Timing and electrical repair of revision B by buffering and sizing, two of revision A's ECO rounds
+# Timing and electrical repair of revision B by buffering and sizing: two of revision A's ECO rounds and
+# its round for SRAM outputs
 $(eval $(call eco_round,$(BUILD_STRIP),7_1_strip,7_2_eco,30,0.3))
 $(eval $(call eco_round,$(BUILD_STRIP),7_2_eco,7_3_eco,30,0.3))
 $(eval $(call eco_pins_round,$(BUILD_STRIP),7_3_eco,7_4_eco))
@@ -172,8 +174,8 @@ scan-shift-strip: $(BUILD_STRIP)/final.odb
 	SCAN_SHIFT_OUT=build/scan_shift_strip bash scripts/scan_shift.sh $(BUILD_STRIP)/final.odb $(BUILD)/scan_chains.txt
 
 clock-tree-strip: $(BUILD_STRIP)/final.odb
-	for corner in slow typ fast; do CLOCK_CORNER=$$corner CHECK_DB=$(BUILD_STRIP)/final.odb $(OPENROAD) scripts/clock_tree.tcl 2>&1 \
-	  | tee $(BUILD_STRIP)/clock_tree_$$corner.log | grep -E "^(FAIL|slow|typ|fast|clock trees)" || exit 1; done
+	status=0; for corner in slow typ fast; do CLOCK_CORNER=$$corner CHECK_DB=$(BUILD_STRIP)/final.odb $(OPENROAD) scripts/clock_tree.tcl 2>&1 \
+	  | tee $(BUILD_STRIP)/clock_tree_$$corner.log | grep -E "^(FAIL|slow|typ|fast|clock trees)" || status=1; done; exit $$status
 
 picture-strip: $(BUILD_STRIP)/final.png
 $(BUILD_STRIP)/final.png: $(BUILD_STRIP)/final.odb flow/picture.tcl flow/picture.py
