@@ -122,7 +122,7 @@ Clocks
 
 The block has its own clock trees from the two clock pins. The top balances its registers against
 the clock arrival at the block's registers, which the table gives for each corner as measured on
-the final databases with extracted parasitics (revision A, run closure, scripts/clock_tree.tcl). The Liberty
+the final databases with extracted parasitics (revision A, run handoff, scripts/clock_tree.tcl). The Liberty
 timing models hold the same latencies in their arcs. The two clocks need no phase relation, and
 both must run while either reset is asserted.
 
@@ -136,36 +136,34 @@ both must run while either reset is asserted.
      - Mean
    * - ``clk_core``
      - slow
-     - 2.558 to 3.194
-     - 2.794
+     - 2.806 to 3.425
+     - 3.088
    * - ``clk_core``
      - typical
-     - 1.629 to 2.044
-     - 1.782
+     - 1.770 to 2.167
+     - 1.955
    * - ``clk_core``
      - fast
-     - 1.117 to 1.408
-     - 1.222
+     - 1.201 to 1.477
+     - 1.334
    * - ``clk_ring``
      - slow
-     - 1.757 to 2.026
-     - 1.950
+     - 1.788 to 2.115
+     - 2.007
    * - ``clk_ring``
      - typical
-     - 1.127 to 1.313
-     - 1.263
+     - 1.143 to 1.348
+     - 1.281
    * - ``clk_ring``
      - fast
-     - 0.784 to 0.914
+     - 0.794 to 0.922
      - 0.878
 
-Revision B's latencies have not been measured yet. The specification's clock-tree targets are not
-all met in run closure (slew, skew and the SRAM lead at the slow corner, the SRAM lead at the fast
-corner), as signoff/pending lists. The clock-tree stage has since changed: the registers of
-``clk_core`` now sit behind five sg13g2_buf_16 at the port, so that the SRAMs lead them by the
-specification's figures, and on placement's estimate their arrival is 3.05 to 3.60 ns (slow), 2.02
-to 2.40 ns (typical) and 1.44 to 1.78 ns (fast) in run rework; ``clk_ring`` is unchanged. The table
-above will be replaced by the figures of the next routed revision A.
+The SRAMs' clock pins lead the registers that drive them by at least 1.482 ns (slow), 0.903 ns
+(typical) and 0.594 ns (fast), and the worst clock-pin slew is 142.1 ps (slow). The skew of
+``clk_core``'s registers is 0.620 ns at the slow corner, 20 ps over the 0.60 ns that the
+specification's timing derivation assumes (signoff/pending); sign-off's setup and hold checks,
+which use these arrivals, pass. Revision B's latencies have not been measured yet.
 
 Resets
 ======
@@ -242,10 +240,11 @@ Because both straps are wider than 5 um and run side by side for the whole width
 at least 5 um apart (the kit's TM2.bR), as this arrangement does, and so must any other TopMetal2
 line wider than 5 um that runs beside them for over 50 um, rings included.
 
-Fed only at those crossings (589 points, scripts/power_sources.py), the block's static drop with
-the workload's activity is 0.71% (8.5 mV at 1.08 V) on revision A (run closure, ``signoff run --only
-ir``), within its 3% share. The top's own drop to the crossings adds to this, so the top's grid must
-keep the sum within the chip's budget. Revision B has not been measured.
+Fed only at those crossings (294 points a net, scripts/power_sources.py), the block's static drop
+with the workload's activity is 1.92 mV (0.16%) on VDD and 5.78 mV (0.48%) on VSS on revision A
+(run handoff, sign-off's ``ir``), within its 3% share. The top's own drop to the crossings adds to
+this, so the top's grid must keep the sum within the chip's budget. Revision B has not been
+measured.
 
 What the top provides
 =====================
