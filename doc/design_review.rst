@@ -13,8 +13,9 @@ The testbench runs are named as in the testbench (tests of design.json and the e
 The layout findings name the runs in runs/ that cover them: the trial placement (run
 placement_trial), the two full passes of revision A (runs first_pass and second_pass), the rebuild
 from a clean checkout aimed at closing revision A (run closure), its rework (run rework, whose route
-had not converged at the end of its session) and the strip change (run strip_trial). SR-1 remains
-open.
+had not converged at the end of its session), the rebuild whose revision A passed sign-off's timing,
+electrical and layout checks (run handoff) and the strip change (runs strip_trial and handoff).
+SR-1 remains open.
 
 .. list-table::
    :header-rows: 1
@@ -67,10 +68,10 @@ open.
        outline), revision A at about 51.4% at freeze, revision B at 55.4%.
      - outline derivation at freeze (16 rows, 7.03%, specification section *Size*), floorplan
        check, the utilization script on the routed databases of runs first_pass (54.9% on the
-       trial outline), eco (51.95%) and closure, and the strip script, which measures the depth
-       again on revision A's rows (16 rows, 7.266% of the row area in run strip_trial). Revision
-       B's utilization on its routed database is measured by the same script in ``make signoff``
-       (utilization-strip); no revision B has been built from a final revision A yet.
+       trial outline), eco (51.95%), closure (52.72%) and handoff (51.13%), and the strip script,
+       which measures the depth again on revision A's rows (16 rows, 7.266% of the row area on run
+       handoff's final revision A). Revision B's utilization on its routed database is measured by
+       the same script in ``make signoff`` (utilization-strip).
    * - DR-7
      - Ring-node clock gates placed beside their flops at the south edge lie in the strip, which
        revision B may not move.
@@ -119,7 +120,9 @@ open.
        edges, shared tie cells.
      - congestion_banks (overflow over the banks came from the router's macro blockage) and
        first_pass: with 1,420 hold cells on the SRAM inputs the channels overflowed vertically; with
-       the SRAM clock early they did not, and the route closed without overflow.
+       the SRAM clock early they did not, and the route closed without overflow. handoff: the
+       channels held to 40% during global placement (17 to 28% once placed), so no net goes round a
+       bank at the global route (61 did without).
    * - DR-13
      - Slow-corner SRAM input hold is 1.04 to 1.16 ns, so a clock 0.5 ns early fails hold by
        0.21 ns (slow) and 0.10 ns (fast).
@@ -129,14 +132,16 @@ open.
      - first_pass: SRAMs on their own tree from the port, 1.8 ns ahead of the registers at the
        slow corner; no hold cell on an SRAM input since. scripts/clock_tree.tcl checks the lead
        against each SRAM's own driving registers at the slow and fast corners (1.018 ns at the slow
-       corner on run eco's database).
+       corner on run eco's database; 1.482 ns slow and 0.594 ns fast on run handoff's).
    * - DR-14
      - Metal5 straps over the tables and the store take the only signal layer over those macros.
      - low
      - TopMetal1 straps over the SRAMs' Metal4 bars with via stacks, no Metal5 straps.
      - power grid of placement_trial (TopMetal1 straps, no Metal5 straps), the floorplan check of
        its layers, and the grid and ir checks of first_pass (0.37% static drop, fed over all
-       TopMetal1 pins).
+       TopMetal1 pins). handoff: the stacks over the banks have one row of cuts, so they close
+       0.62 um of each bar on Metal5 instead of 4.42 um; drop 0.16% (VDD) and 0.48% (VSS) fed only
+       where the top's TopMetal2 straps cross the pins.
    * - SR-1
      - A brick at y = 100 to 107, z = 20 to 27 voxels spans 10.6 to 15.1 degrees of elevation, so
        with planes 1 degree apart most of its voxels lie outside its tile's two planes and are sent

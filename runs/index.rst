@@ -92,6 +92,16 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - not measured
      - 1.28 (50.59%, after the clock tree)
      - rework.rst
+   * - handoff
+     - clean rebuild of revision A with one-row via stacks over the banks and held bank channels,
+       four ECO rounds and one for SRAM outputs, full sign-off; revision B from it
+     - +0.415
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1.29 (51.13%)
+     - handoff.rst
    * - strip_trial
      - strip change on run eco's database, to detailed route; again on run closure's (two starts,
        stopped in detailed route)

@@ -8,52 +8,52 @@ renderer. It is built flat in IHP SG13G2 at 136.02 MHz with 11 SRAMs, and is con
 ring on its own 25 MHz clock. Revision A is the first stepping's full L outline. Revision B is the same design with a
 16-row strip along the south edge given up, made by a scripted change on revision A's routed database.
 
-![Revision A, routed (run closure)](runs/closure.png)
+![Revision A, routed (run handoff)](runs/handoff.png)
 
-The picture is revision A as rebuilt from a clean checkout in run `closure` (runs/closure.rst). The RTL is frozen.
-The design is **not signed off**. Run `closure`, the last one through sign-off, ended SIGNOFF FAIL with 26 checks
-passed and `slack`, `electrical` and `ir` failed: setup and slew misses on nets that the route stage laid round the
-banks at the inner corner of the L; `ir` failed on a feed point off the end of a strap, and passed once the points
-were taken from the strap pieces. The project's own utilization and clock-tree checks missed by small margins. Every
-miss stands in signoff/pending with its figure.
+The picture is revision A as built from a clean checkout in run `handoff` (runs/handoff.rst): standard cells by
+unit, the eight banks on their side, the two angle tables and the neighbour store in grey, the notch and the rows
+under the plane table in white. The RTL is frozen.
 
-The scripts have since been changed at those causes (run `rework`, runs/rework.rst): the clock-tree stage (smaller
-leaves, no dummy loads, the slew repair's stacked repeaters and the SRAMs' early clock), the route stage's global
-route and one ECO script for every round. On placement's estimate the new
-tree meets every clock-tree target, and the utilization after the clock-tree stage fell from 52.13% to 50.59%. Run
-`rework`'s detailed route did not converge within the session: the routes that cross the easternmost bank have only
-Metal5, and the TopMetal1 straps' via stacks there take part of it. The same run showed that closing Metal2 to Metal4
-over the banks for the global router changes nothing (the banks' own obstructions do it already), so run `closure`'s
-reading of its long nets was wrong. So the current scripts have no routed or signed
-figures yet, and the table below is run `closure`'s. Revision B (the strip change), its sign-off and release 1.0
-are not done; the strip script, its checks and its sign-off configuration exist and were tried on older databases
-(runs/strip_trial.rst).
+**Revision A is signed off**: `signoff run signoff/scan_converter.toml --record` ended SIGNOFF PASS (29 checks
+passed, both modes, every corner, extracted parasitics) on the final database of run `handoff`, built from a clean
+checkout with an empty build folder at commit c0ec247 and signed at commit 3dd1423, which adds the Liberty views
+committed from that build and drops the pending rows that it closed. Of the project's own checks in the same
+`make signoff-a`, nine pass and one fails: the clock-tree skew at the slow corner, 0.620 ns against the
+specification's 0.60 ns, which stands in signoff/pending; sign-off's setup and hold, timed on the real clock
+arrivals, pass. Run `handoff` closed what run `closure` had left open at its causes: the via stacks over the banks
+closed half of Metal5, the only signal layer there, and the placer packed the bank channels with logic whose nets
+then went round the banks (runs/handoff.rst).
+
+**Revision B** (the strip change) is being built from revision A's final database; its figures, views and sign-off
+are not in this commit. Release 1.0 is not named.
 
 ## Targets and results
 
 Figures come from `signoff run signoff/scan_converter.toml --record` (runs/signoff.csv) and the project's own scripts
-on the final database of run `closure`, built and checked at commit da74d99 (its views were committed in 3bc2f8b). The SRAMs are timed
-by the kit's Liberty views at every corner.
+on the final database of run `handoff`, built at commit c0ec247 and signed at commit 3dd1423. The SRAMs are timed by
+the kit's Liberty views at every corner.
 
-| Target (specification) | Required | Revision A, run closure |
+| Target (specification) | Required | Revision A, run handoff |
 |---|---|---|
-| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | -0.371 ns, 9 of 21,786 endpoints, -1.28 ns in all (miss) |
-| Hold, both modes, every corner | slack >= 0 | +0.075 ns |
-| Slew, capacitance | kit limits | slew up to 4.03 ns at 24 pins, 719 fF at 4 pins (miss) |
-| Clock-pin slew (sign-off, typical) | <= 150 ps | passes at every pin |
-| Clock-tree pins, own check | 150 ps at every corner | 169 ps at 3 pins (slow), 137 ps (typical), 116 ps (fast) |
-| Skew, clk_core | 0.60 / 0.45 / 0.35 ns | 0.637 (slow, miss) / 0.415 / 0.291 ns |
-| SRAM clock lead | 0.90 ns slow, 0.35 ns fast | 0.450 and 0.158 ns (miss); hold passes |
-| Equivalence with the RTL (`rtl`) and with synthesis (`equiv`) | every register | pass (the register-name fix, runs/rtl_names.rst) |
+| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.415 ns, TNS 0 (shift: +1.535 ns) |
+| Hold, both modes, every corner | slack >= 0 | +0.061 ns (fast) |
+| Slew, capacitance, fanout | kit limits | pass (`electrical`) |
+| Clock-pin slew (sign-off, typical) | <= 150 ps | pass (`clocks`) |
+| Clock-tree pins, own check | 150 ps at every corner | 142.1 ps (slow), 95.3 ps (typical), 69.1 ps (fast) |
+| Skew, clk_core registers | 0.60 / 0.45 / 0.35 ns | 0.620 (slow, miss) / 0.397 / 0.276 ns |
+| SRAM clock lead | 0.90 ns slow, 0.35 ns fast | 1.482 / 0.903 (typical) / 0.594 ns |
+| Insertion delay, clk_core registers | reported | 2.806-3.425 / 1.770-2.167 / 1.201-1.477 ns |
+| Equivalence with the RTL (`rtl`) and with synthesis (`equiv`) | every register | pass |
 | Throughput | >= 123 M voxels/s | 128.63 M voxels/s (bench `test=workload`) |
-| Utilization, revision A | 52% at most | 52.72% (own script, miss) |
+| Utilization, revision A | 52% at most | 51.13% (own script) |
 | Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box |
-| South strip | fewest rows removing >= 7.0% | 16 rows, 60.48 um (7.03% at freeze, 7.27% of revision A's row area in the trial) |
-| Static IR drop | <= 3% per rail | 0.71% (8.5 mV), fed only where the top's TopMetal2 straps cross the pins (`--only ir` run) |
+| South strip | fewest rows removing >= 7.0% | 16 rows, 60.48 um, 7.266% of revision A's area for standard cells |
+| Static IR drop | <= 3% per rail | VDD 0.16% (1.92 mV), VSS 0.48% (5.78 mV), fed where the top's TopMetal2 straps cross the pins |
 | DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass |
-| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; control mutants 20 of 20 with the extra bench run `incomplete_wrap` |
+| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% (all) and 95% (control), lines 99.6%, branches 99.0% |
 | Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs |
-| Hand-off views, revision A | LEF, Liberty x3, pin file | built and committed in views/, equal to the rebuilt ones (`rebuilt`) |
+| Hand-off views, revision A | LEF, Liberty x3, pin file | committed in views/, equal to the rebuilt ones (`rebuilt`) |
+| Power (sign-off, typical, workload activity) | reported | 70.07 mW |
 
 ## Layout of the repository
 
