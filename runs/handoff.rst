@@ -148,3 +148,105 @@ sign-off's ``electrical`` would fail), and a last round was added (flow/eco_macr
 legalized, the two nets routed again. Its first start stopped on the lookup of the violating pin
 (the timer's names carry no escapes), fixed in commit c0ec247; the run went on from there with the
 stages before kept.
+
+Final database and sign-off, revision A
+---------------------------------------
+
+The final stage's own timing on its extraction: worst setup slack +0.24 ns, hold +0.05 ns, no
+electrical miss. The make's first ``signoff-a`` (the views built by the run, compared with the
+views committed from run closure) ended SIGNOFF FAIL with ``rebuilt`` failed on the three Liberty
+views (LEF and pin file equal), and ``slack`` and ``electrical`` failed only because their pending
+rows had nothing left to fail under ("nothing fails under the pending row ...: remove the row").
+The Liberty views were committed (4198b2b), the two rows removed (3dd1423), and ``make signoff-a``
+ran again in the same build folder, rebuilding nothing:
+
+::
+
+    SIGNOFF PASS scan_converter: 29 passed; not applicable: lock, frozen, levels, faults, record
+    figures: bench_voxel_rate_mvps=128.63 synth_cells=59988 die_area_um2=4.3021e+06 core_area_um2=4.3021e+06
+      cell_area_um2=1.2897e+06 wire_length_um=4.0695e+06 power_mw=70.067 period_ns=7.352 setup_slack_ns=0.41451
+      hold_slack_ns=0.060905 timed_endpoints=46164 exceptions=13 excepted_endpoints=1610 max_delays_ns=13.234
+    PASS  drc          3 of 3 items passed, 1846 s
+
+``lock`` is not applicable in the clone, which has no locked file beside it; in the repository's own
+checkout ``signoff run signoff/scan_converter.toml --only lock`` passes (2 of 2 items).
+
+Worst slack per mode and corner (sign-off's timing tables, func and shift):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow (ns)
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func
+     - +0.415
+     - +2.101
+     - +2.940
+     - +0.216
+     - +0.132
+     - +0.061
+   * - shift
+     - +1.535
+     - +3.224
+     - +4.150
+     - +0.217
+     - +0.132
+     - +0.061
+
+TNS is 0 in every mode and corner. Static drop with the workload's activity, fed at the 294 points a
+net where the top's TopMetal2 straps cross the pins: VDD 1.92 mV (0.16%), VSS 5.78 mV (0.48%). DRC
+took 31 minutes of the 35-minute run.
+
+Own checks in the same ``make signoff-a``: scan shift and its bad input, four-state and its bad input,
+utilization (51.13%: cells 1,289,695 um2 over 2,522,194 um2 of core less macros) and its bad input,
+floorplan, clock trees' bad input: passed. Clock trees: failed at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst tree pin (ps)
+     - clk_core insertion (ns)
+     - clk_core skew (ns)
+     - SRAM lead (ns)
+     - clk_ring insertion (ns)
+     - clk_ring skew (ns)
+   * - slow
+     - 142.1
+     - 2.806 to 3.425 (mean 3.088)
+     - 0.620 (limit 0.60, miss)
+     - 1.482 (limit 0.90)
+     - 1.788 to 2.115
+     - 0.327
+   * - typical
+     - 95.3
+     - 1.770 to 2.167 (mean 1.955)
+     - 0.397 (limit 0.45)
+     - 0.903
+     - 1.143 to 1.348
+     - 0.205
+   * - fast
+     - 69.1
+     - 1.201 to 1.477 (mean 1.334)
+     - 0.276 (limit 0.35)
+     - 0.594 (limit 0.35)
+     - 0.794 to 0.922
+     - 0.128
+
+The check stopped at the first corner that failed, so the typical and fast rows come from the same
+script run by hand on the same database (the Makefile now runs every corner before it fails,
+e3161f6). Both modes give the same figures. The skew's early end is lane 1 of the line
+interpolator (leaves 70 and 77 of its gated clock, 2.806 ns); its late end is lane 3, four flops
+behind the trunk-sink buffer of its gated clock (3.410 to 3.425 ns) and its leaves 95, 102 and 103
+(3.389 to 3.408 ns). Eleven flops lie above 3.38 ns and 52 below 2.83 ns, so speeding up those
+few late leaves in the clock-tree stage would, by these figures, bring the skew under 0.58 ns; that change needs a
+rebuild from the clock tree and was not made in this run. Sign-off's setup and hold, timed on these
+arrivals, pass.
+
+Utilization headroom for revision B: the strip takes 7.266% of revision A's area for standard
+cells, so 56% of what is left is 1,309,800 um2, about 20,100 um2 over revision A's cells.
