@@ -62,5 +62,28 @@ full capacity ended its global route with no overflow, and its detailed router s
 violations after 18 iterations when the session ended, with the same slow iterations as revision A's
 route stage in run rework (runs/rework.rst).
 
-Not done in the trials: an ECO round, sign-off and the strip checks on a routed revision B. No
-revision B has been built from a final revision A.
+Third trial: revision B of run handoff
+--------------------------------------
+
+Run handoff (runs/handoff.rst) built revision B with the strip stage at commit c0ec247 from its
+final revision A, the one that passed sign-off, at the flow's thread count of 8. The stage removed
+16 rows (60.48 um, 7.266% of revision A's area for standard cells), moved the 38 south pins up by
+60.48 um and moved 4,008 of 72,574 standard cells out of the strip (5.52%, fill excluded). Its global
+route kept 85 overflows after 15 extra iterations (73 on Metal4, 9 on Metal5), in the band between
+the new south edge and the banks (x = 425 to 511 um under pair 0, x = 1,368 to 1,382 um under pair
+3), where the strip's cells now crowd the 26 rows that are left; 5,846,292 um of wire.
+
+Its detailed route fell from 17,013 violations to 24 after 15 iterations and to one after about 29
+(an hour), and stood at one until its 64th: a short on Metal2 between net ``_29449_`` and the pin
+``scan_in[0]``, at (479.90, 61.385) to (480.10, 61.48) um, the top end of the pin that moved up to
+the new edge. Both cells of ``_29449_`` (a ``sg13g2_nand2b_1`` and a ``sg13g2_nand2_1``) and the pin's
+own buffer came from the strip, and the legalizer put a cell whose pin the router reaches on Metal2
+on the pin's track (x = 480.00 um) in the new bottom row. The antenna rounds that followed kept it
+(two and then four violations). The cause lies in the strip stage: the moved south pins need the
+sites above them kept free of other cells before the
+moved cells are legalized. That change was not made or tried in this run.
+
+The make of run handoff was stopped (its process killed) while the strip stage ran, so that revision
+B's views could be committed before revision B's sign-off; the strip stage went on, and the later
+stages ran with the same make targets (strip-final, strip-gds and revision B's views).
+

@@ -24,8 +24,12 @@ arrivals, pass. Run `handoff` closed what run `closure` had left open at its cau
 closed half of Metal5, the only signal layer there, and the placer packed the bank channels with logic whose nets
 then went round the banks (runs/handoff.rst).
 
-**Revision B** (the strip change) is being built from revision A's final database; its figures, views and sign-off
-are not in this commit. Release 1.0 is not named.
+**Revision B** (the strip change) is not signed off and has no committed views. Built in run `handoff` from the
+signed revision A (runs/strip_trial.rst), the strip stage removed 16 rows (7.266% of revision A's area for standard
+cells) and moved 5.52% of the standard cells, but its detailed route kept one short between a moved cell's net and
+the moved pin `scan_in[0]` at the new south edge: the stage legalizes the strip's cells onto the pins' tracks. The
+fix belongs in flow/strip.tcl (sites above the moved pins kept free) and was not made in this run. Release 1.0 is
+not named.
 
 ## Targets and results
 
