@@ -122,6 +122,28 @@ foreach pin $south_pins {
 }
 puts "strip: [llength $south_pins] south pins moved up by [expr {$strip_top / double($micron)}] um"
 
+# Sites beside the south pins
+# A cell that the legalizer puts on a south pin's track in the new bottom row can have its own pin
+# reached on Metal2 there, against the end of the pin (run handoff: net _29449_ on scan_in[0], a short
+# that the detailed router kept through 64 iterations). Three sites either side of each moved pin
+# stay free in that row, and a cell of the row that stood there moves with the strip's cells.
+set pin_keepouts {}
+foreach pin $south_pins {
+  lassign $pin name layer x y size
+  set box [list [expr {round(($x - 3 * 0.48) * $micron)}] $strip_top \
+    [expr {round(($x + 3 * 0.48) * $micron)}] [expr {$strip_top + round($row_height * $micron)}]]
+  odb::dbBlockage_create $block {*}$box
+  lappend pin_keepouts $box
+}
+proc on_keepout {inst} {
+  set bbox [$inst getBBox]
+  foreach box $::pin_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {[$bbox xMin] < $x1 && [$bbox xMax] > $x0 && [$bbox yMin] < $y1 && [$bbox yMax] > $y0} { return 1 }
+  }
+  return 0
+}
+
 # Cells of the strip
 # They move up by the strip's depth, keeping their order, and the legalizer finds each the nearest free
 # sites while every other cell stays locked. Under the banks the free sites can lie over 100 rows
@@ -131,7 +153,10 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst isBlock] || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
   lassign [$inst getLocation] x y
-  if {$y < $strip_top} {
+  if {$y >= $strip_top && [on_keepout $inst]} {
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+  } elseif {$y < $strip_top} {
     $inst setLocation $x [expr {$y + $strip_top}]
     $inst setPlacementStatus PLACED
     lappend moved $inst
