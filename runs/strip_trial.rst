@@ -81,9 +81,19 @@ own buffer came from the strip, and the legalizer put a cell whose pin the route
 on the pin's track (x = 480.00 um) in the new bottom row. The antenna rounds that followed kept it
 (two and then four violations). The cause lies in the strip stage: the moved south pins need the
 sites above them kept free of other cells before the
-moved cells are legalized. That change was not made or tried in this run.
+moved cells are legalized.
 
 The make of run handoff was stopped (its process killed) while the strip stage ran, so that revision
 B's views could be committed before revision B's sign-off; the strip stage went on, and the later
 stages ran with the same make targets (strip-final, strip-gds and revision B's views).
 
+
+Revision B of run handoff, with the pins' sites kept free
+---------------------------------------------------------
+
+Commit 2369ce2 keeps three sites either side of each moved south pin free in the new bottom row (a
+placement blockage each), and a cell of that row that stood there moves with the strip's cells. The
+strip stage ran again through the make target on the same revision A, at 8 threads: 4,018 of 72,574
+standard cells moved (5.54%, ten more than without the blockages), 86 global-route overflows after
+15 extra iterations. The detailed route went from 17,489 violations to 55 after 15 iterations and to
+none after 20 (about an hour), and its antenna rounds routed clean.
