@@ -26,10 +26,10 @@ then went round the banks (runs/handoff.rst).
 
 **Revision B** (the strip change) is not signed off and has no committed views. Built in run `handoff` from the
 signed revision A (runs/strip_trial.rst), the strip stage removed 16 rows (7.266% of revision A's area for standard
-cells) and moved 5.52% of the standard cells, but its detailed route kept one short between a moved cell's net and
-the moved pin `scan_in[0]` at the new south edge: the stage legalizes the strip's cells onto the pins' tracks. The
-fix belongs in flow/strip.tcl (sites above the moved pins kept free) and was not made in this run. Release 1.0 is
-not named.
+cells); its first start kept one short between a moved cell's net and the moved pin `scan_in[0]`, since it
+legalized the strip's cells onto the pins' tracks. With three sites either side of each moved pin kept free
+(commit 2369ce2) it moved 5.54% of the standard cells and its detailed route ended clean; its ECO rounds, sign-off
+and views were not finished when this was written. Release 1.0 is not named.
 
 ## Targets and results
 
