@@ -97,3 +97,16 @@ strip stage ran again through the make target on the same revision A, at 8 threa
 standard cells moved (5.54%, ten more than without the blockages), 86 global-route overflows after
 15 extra iterations. The detailed route went from 17,489 violations to 55 after 15 iterations and to
 none after 20 (about an hour), and its antenna rounds routed clean.
+
+Its first ECO round read setup at -5.618 ns (TNS -129.71 ns) at the slow corner, hold +0.025 ns,
+31 slew and 10 capacitance misses and clock pins up to 429.9 ps on the strip stage's extraction; it
+upsized 50 clock buffers and routed 1,478 nets again. The worst path runs through the trilinear
+interpolator's cells that revision A had placed in the strip under bank pair 3 (x = 1,387 to 1,420
+um, y = 7 to 19 um): legalized out of the strip into the crowded rows under the banks, their nets
+grew from 10 to 18 um of pin span to 95 to 190 um. Revision A's placement uses the strip's rows like
+any other, so the strip stage has to find room for 62,189 um2 of cells (4,018 cells), most of them
+under the banks, where 26 rows are left. Buffering and sizing in two ECO rounds are unlikely to
+recover 5.6 ns; the cure is in revision A's placement (the strip's rows held to a low density during
+global placement, as the bank channels are, so that less logic and no tight cluster stands there) or
+in a timing-driven re-placement of the moved cells, and either needs a rebuild. The rounds were left
+running when this record was written; their results are not part of it.

@@ -26,10 +26,11 @@ then went round the banks (runs/handoff.rst).
 
 **Revision B** (the strip change) is not signed off and has no committed views. Built in run `handoff` from the
 signed revision A (runs/strip_trial.rst), the strip stage removed 16 rows (7.266% of revision A's area for standard
-cells); its first start kept one short between a moved cell's net and the moved pin `scan_in[0]`, since it
-legalized the strip's cells onto the pins' tracks. With three sites either side of each moved pin kept free
-(commit 2369ce2) it moved 5.54% of the standard cells and its detailed route ended clean; its ECO rounds, sign-off
-and views were not finished when this was written. Release 1.0 is not named.
+cells). Its first start kept one short at the moved pin `scan_in[0]`; with three sites either side of each moved pin
+kept free (commit 2369ce2) it moved 5.54% of the standard cells and routed clean, but setup then read -5.618 ns:
+revision A's placement had put a tight cluster of the trilinear interpolator in the strip under the banks, and the
+strip stage scattered it into the crowded rows there. The cure belongs in revision A's placement (the strip held to
+a low density, as the bank channels are) and needs a rebuild of both revisions. Release 1.0 is not named.
 
 ## Targets and results
 
