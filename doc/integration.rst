@@ -97,8 +97,9 @@ pins of a group are 6.72 um apart. The south pins stand at y = 0 in revision A a
 revision B. The straps run over the whole height of the west arm and up to the notch in the east,
 and the lowest via stack of revision B sits on its new edge.
 
-Every pin shape of each revision is listed in its pin file (views/scan_converter.pins and
-views/scan_converter_strip.pins: name, direction, use, edge, layer and box). The function of every
+Every pin shape of each revision is listed in its pin file (views/scan_converter.pins, and
+views/scan_converter_strip.pins once revision B is signed off: name, direction, use, edge, layer and
+box). The function of every
 port is given in *Scan converter ports and registers*, section "Ports". Every output comes from a
 flop, and no input reaches an output through logic alone, so the top never sees a path through the
 block.

@@ -73,7 +73,7 @@ the kit's Liberty views at every corner.
 | flow/ | Yosys, OpenROAD and KLayout scripts, one per stage, the strip change and the views |
 | scripts/ | the project's own checks and their drivers, and the generator of sign-off's IR feed points |
 | signoff/ | sign-off configurations of both revisions, the specification's limits, feed points, pending items |
-| views/ | committed hand-off views of both revisions: LEF abstract, Liberty at three corners, pin file |
+| views/ | committed hand-off views: LEF abstract, Liberty at three corners, pin file (revision A; revision B's follow its sign-off) |
 | runs/ | run table, run records, layout pictures |
 
 ## Tools
