@@ -104,11 +104,12 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - handoff.rst
    * - strip_trial
      - strip change on run eco's database, to detailed route; again on run closure's (two starts,
-       stopped in detailed route)
-     - not measured
-     - not measured
-     - not measured
-     - 99 (allowed)
+       stopped in detailed route); on run handoff's signed revision A (one short kept at a moved
+       pin; with the pins' sites kept free routed clean, before its ECO rounds)
+     - -5.618 (handoff's revision B, before its ECO rounds)
+     - -129.71
+     - +0.025
+     - 86 (allowed)
      - 0 router violations
      - not measured
      - strip_trial.rst
