@@ -35,12 +35,12 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/outline.tcl
 
 # Placement and slow-corner timing
 place: $(BUILD)/4_place.odb
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/report_timing.tcl flow/outline.tcl $(CONSTRAINTS)
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/buffer_chains.tcl flow/scan_chains.tcl flow/report_timing.tcl flow/outline.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log
 
 # Clock trees and timing repair at both corners
 cts: $(BUILD)/5_cts.odb
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/outline.tcl $(CONSTRAINTS)
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/buffer_chains.tcl flow/outline.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
 
 # Global route
@@ -50,7 +50,7 @@ $(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl flow/bank_routing.tc
 
 # Fillers and detailed route
 route: $(BUILD)/6_route.odb
-$(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl
+$(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl flow/route_tail.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
 # Timing and electrical ECO on the routed database
@@ -60,7 +60,7 @@ eco: $(BUILD)/6_6_eco.odb
 # newly routed nets still added in run closure.
 # $(1): build folder, $(2): round's input stage, $(3): output stage, $(4): electrical margin (%), $(5): setup margin (ns)
 define eco_round
-$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl $(CONSTRAINTS)
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) ECO_MARGIN_PCT=$(4) ECO_SETUP_MARGIN=$(5) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/$(3).log
 endef
@@ -72,7 +72,7 @@ $(eval $(call eco_round,$(BUILD),6_4_eco,6_5_eco,30,0.3))
 # whose buffers it places by an estimate that ignores the bank in between (flow/eco_macro_pins.tcl)
 # $(1): build folder, $(2): round's input stage, $(3): output stage
 define eco_pins_round
-$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_macro_pins.tcl flow/bank_routing.tcl $(CONSTRAINTS)
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_macro_pins.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_macro_pins.tcl 2>&1 | tee $(1)/$(3).log
 endef
@@ -139,7 +139,7 @@ signoff-b: $(BUILD_STRIP)/final.gds $(B_VIEWS)
 
 # Revision B: the south strip given up, as a change on revision A's final database
 strip: $(BUILD_STRIP)/7_1_strip.odb
-$(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/bank_routing.tcl flow/outline.tcl
+$(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/bank_routing.tcl flow/route_tail.tcl flow/outline.tcl
 	mkdir -p $(BUILD_STRIP)
 	OUT_DIR=$(BUILD_STRIP) STRIP_FROM=$(BUILD)/final.odb $(OPENROAD) flow/strip.tcl 2>&1 | tee $(BUILD_STRIP)/7_1_strip.log
 

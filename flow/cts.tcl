@@ -1,6 +1,7 @@
 # Clock trees, then setup and hold repair at both corners on the built trees
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] buffer_chains.tcl]
 set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
@@ -385,6 +386,115 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   legalize_above_strip
 }
 legalize_above_strip
+
+# Skew balance of clk_core at the slow corner
+# The builder balances each gated subtree from its own gate, but not the subtrees against each other.
+# On a trial placement with the strip held to 25% (four threads), clk_core's registers spread over
+# 0.85 ns at the slow corner on placement's estimate: the subtrees of the trilinear interpolator and
+# the gate walker about 0.3 ns later than the register tree, lanes 1 and 2 of the line interpolator
+# and the lateral CORDIC about 0.1 ns earlier, and each subtree itself within 0.10 to 0.48 ns. Run
+# handoff's final database read 0.62 ns against the specification's 0.60. First each subtree behind a
+# clock gate gets sg13g2_buf_2 delay stages in front of its gate, one a pass, until its latest register
+# is within a stage of the clock's latest; one stage there delays the whole subtree. Then each leaf
+# buffer whose registers all arrive more than 0.50 ns ahead of the latest gets stages in front of it in
+# the same way. In the trial that took 28 stages before gates and 634 before leaf buffers (5,750 um2)
+# for 0.50 ns; a target of 0.45 ns took 914. The 0.10 ns left below the limit is for the routed wires
+# and the ECO rounds: in run handoff the clock-tree stage's database read 0.66 ns on placement's
+# estimate and the final one 0.62 ns extracted. clk_ring, at 0.42 ns before balance in the trial
+# against the same 0.60, is left as built.
+set skew_target 0.50
+set stage_delay 0.08
+# {min max driver net gate}: each leaf net of the clock with its registers' earliest and latest arrival,
+# its driver, and the first instance above it that is no buffer ("" for the clock port)
+proc leaf_arrivals {clock} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      set inst [$iterm getInst]
+      if {[$inst isBlock] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {![get_property $pin is_register_clock]} continue
+      if {$clock ni [lmap clk [get_property $pin clocks] {get_property $clk name}]} continue
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0 || $driver eq "NULL"} continue
+    set gate $driver
+    while {$gate ne "" && [string match sg13g2_buf_* [[$gate getMaster] getName]]} {
+      set above NULL
+      set input_net [[$gate findITerm A] getNet]
+      foreach iterm [$input_net getITerms] { if {[$iterm isOutputSignal]} { set above [$iterm getInst] } }
+      set gate [expr {$above eq "NULL" ? "" : $above}]
+    }
+    lappend leaves [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $driver $net $gate]
+  }
+  return $leaves
+}
+# A delay stage in front of an instance's clock input
+set delay_stages 0
+proc delay_stage {inst name} {
+  set input NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set input $iterm }
+  }
+  if {$input eq "NULL"} { error "no clock input on [$inst getName]" }
+  set input_net [$input getNet]
+  set stage_net [new_clock_net $name]
+  $input disconnect
+  $input connect $stage_net
+  lassign [$inst getLocation] x y
+  clock_buffer "${name}_buffer" sg13g2_buf_2 $input_net $stage_net $x $y
+  incr ::delay_stages
+}
+foreach clock {clk_core} {
+  estimate_parasitics -placement
+  set leaves [leaf_arrivals $clock]
+  set latest [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]
+  set earliest [tcl::mathfunc::min {*}[lmap leaf $leaves { lindex $leaf 0 }]]
+  puts [format "clock skew %s before balance: %.3f to %.3f ns" $clock $earliest $latest]
+  set ::delay_stages 0
+  # Subtrees
+  for {set pass 1} {$pass <= 12} {incr pass} {
+    set subtree_latest {}
+    foreach leaf $leaves {
+      lassign $leaf early late driver net gate
+      if {$gate eq ""} continue
+      if {![dict exists $subtree_latest $gate] || [dict get $subtree_latest $gate] < $late} { dict set subtree_latest $gate $late }
+    }
+    set delayed 0
+    dict for {gate late} $subtree_latest {
+      if {$late >= $latest - $stage_delay} continue
+      delay_stage $gate "[$gate getName]_clock_delay_$pass"
+      incr delayed
+    }
+    if {$delayed == 0} break
+    estimate_parasitics -placement
+    set leaves [leaf_arrivals $clock]
+    set latest [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]
+  }
+  set subtree_stages $::delay_stages
+  # Leaves
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set delayed 0
+    foreach leaf $leaves {
+      lassign $leaf early late driver net gate
+      if {$early >= $latest - $skew_target || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+      delay_stage $driver "[$net getName]_delay_$pass"
+      incr delayed
+    }
+    if {$delayed == 0} break
+    estimate_parasitics -placement
+    set leaves [leaf_arrivals $clock]
+    set latest [tcl::mathfunc::max {*}[lmap leaf $leaves { lindex $leaf 1 }]]
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap leaf $leaves { lindex $leaf 0 }]]
+  puts [format "clock skew %s after balance: %.3f to %.3f ns, %d delay stages before clock gates, %d before leaf buffers" \
+    $clock $earliest $latest $subtree_stages [expr {$::delay_stages - $subtree_stages}]]
+}
+legalize_above_strip
 write_db $out/5_1_tree.odb
 
 # Constraints on the trees
@@ -404,12 +514,14 @@ estimate_parasitics -placement
 set test_inputs [get_ports {scan_en scan_in[*]}]
 unset_case_analysis $test_inputs
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp
+puts "buffer chains: [remove_buffer_chains 10] followers removed"
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05
 legalize_above_strip
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.3
+puts "buffer chains: [remove_buffer_chains 10] followers removed"
 repair_timing -hold -hold_margin 0.05
 legalize_above_strip
 set_case_analysis 0 $test_inputs

@@ -91,7 +91,7 @@ puts "eco: [dict size $upsize] clock buffers upsized"
 set_dont_use sg13g2_buf_1
 remove_fillers
 source [file join [file dirname [info script]] bank_routing.tcl]
-bank_capacity_adjustments
+source [file join [file dirname [info script]] route_tail.tcl]
 global_route -start_incremental
 unset_case_analysis $test_inputs
 repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
@@ -139,25 +139,6 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set touched [$net getName] $net }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [dict size $touched] nets to route again"
-
-[[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist] setType CORE
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage_out}_congestion.rpt
-close_banks
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $reports/${stage_out}_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_placement -verbose
+eco_route $touched $reports $stage_out
 
 write_db $out/$stage_out.odb

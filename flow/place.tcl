@@ -1,6 +1,7 @@
 # Placement: timing-driven global placement, electrical and setup repair, detailed placement
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] buffer_chains.tcl]
 set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
@@ -32,6 +33,19 @@ foreach x $channel_x {
   $blockage setMaxDensity 40.0
   lappend channel_blockages $blockage
 }
+
+# South strip
+# Revision B removes the strip's rows and moves their cells into the rows above it. With the strip
+# used freely, run handoff's placement put 60,565 um2 of cells there (34% of the strip), among them a
+# tight group of the trilinear interpolator under bank pair 3, which revision B then scattered into the
+# crowded rows under the banks (setup -5.6 ns before its repair). A partial blockage holds the strip to
+# 25% during global placement, so that the cells placed there are few and not in groups: 15,842 um2 in
+# a trial at four threads on the same power grid, at the same timing after placement (+0.031 ns against +0.034 ns).
+# A trial at 15% put 10,315 um2 there and ended placement at -0.878 ns. It goes with the channels'
+# blockages before legalization.
+set strip_blockage [odb::dbBlockage_create $block 0 0 [um $width] [um $strip_top]]
+$strip_blockage setMaxDensity 25.0
+lappend channel_blockages $strip_blockage
 
 # Under the plane table
 # The plane table stands above the strip with its pins on its north edge. Cells that the placer put in
@@ -137,12 +151,14 @@ set_case_analysis 0 $test_inputs
 # The margin covers the clock tree's skew, which placement with ideal clocks does not see.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp
+puts "buffer chains: [remove_buffer_chains 10] followers removed"
 
 # Detailed placement, then setup repair again on the legal placement, which moves cells by a few
 # microns but long nets by more, and the slew and capacitance that the resizing changed
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2
+puts "buffer chains: [remove_buffer_chains 10] followers removed"
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring

@@ -195,16 +195,7 @@ close_banks
 
 # Fill, detailed route and antenna rounds, as in revision A. Diodes come only after the detailed
 # route here: on the global routes each diode's incremental route ran the overflow iterations again.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-detailed_route -output_drc $reports/strip_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  detailed_route -output_drc $reports/strip_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_placement -verbose
+source [file join [file dirname [info script]] route_tail.tcl]
+fill_and_route $reports/strip_drc.rpt
 
 write_db $out/7_1_strip.odb
