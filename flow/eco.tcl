@@ -16,7 +16,11 @@ source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Parasitics of the routed wires, from flow/eco_extract.tcl: extraction alters the wires it reads,
-# so it runs in a session of its own
+# so it runs in a session of its own. The nets that the repair changes are estimated from placement:
+# without the estimate first, the resizer built them from the incremental global route, which in
+# run release's fifth round found one of them routed to one of its two loads (RSZ-0074, net18318,
+# whose extracted wire reaches both) and stopped the round.
+estimate_parasitics -placement
 read_spef -corner slow $out/${stage_in}_slow.spef
 read_spef -corner fast $out/${stage_in}_fast.spef
 report_worst_slack -max
