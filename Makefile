@@ -54,10 +54,11 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl flow/route_tail.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
 # Timing and electrical ECO on the routed database
-eco: $(BUILD)/6_6_eco.odb
-# Four rounds, each on the extracted parasitics of the one before; a round with nothing to repair
+eco: $(BUILD)/6_7_eco.odb
+# Five rounds, each on the extracted parasitics of the one before; a round with nothing to repair
 # copies its input. The first one's margins are small, the later ones' cover what the extraction of
-# newly routed nets still added in run closure.
+# newly routed nets still added in run closure. The fifth is there since a round's own reroute can
+# take setup back below zero: in run release the fourth round's took it from +0.089 to -0.447 ns.
 # $(1): build folder, $(2): round's input stage, $(3): output stage, $(4): electrical margin (%), $(5): setup margin (ns)
 define eco_round
 $(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
@@ -68,6 +69,7 @@ $(eval $(call eco_round,$(BUILD),6_route,6_2_eco,15,0.1))
 $(eval $(call eco_round,$(BUILD),6_2_eco,6_3_eco,30,0.3))
 $(eval $(call eco_round,$(BUILD),6_3_eco,6_4_eco,30,0.3))
 $(eval $(call eco_round,$(BUILD),6_4_eco,6_5_eco,30,0.3))
+$(eval $(call eco_round,$(BUILD),6_5_eco,6_6_eco,30,0.3))
 # A last round for SRAM outputs over their capacitance limit, which the resizer cannot size and
 # whose buffers it places by an estimate that ignores the bank in between (flow/eco_macro_pins.tcl)
 # $(1): build folder, $(2): round's input stage, $(3): output stage
@@ -76,12 +78,12 @@ $(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_macro_pins.tcl flow/b
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_macro_pins.tcl 2>&1 | tee $(1)/$(3).log
 endef
-$(eval $(call eco_pins_round,$(BUILD),6_5_eco,6_6_eco))
+$(eval $(call eco_pins_round,$(BUILD),6_6_eco,6_7_eco))
 
 # Final database, DEF, netlist and timing on extracted parasitics
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/6_6_eco.odb flow/final.tcl $(CONSTRAINTS)
-	FINAL_IN=6_6_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+$(BUILD)/final.odb: $(BUILD)/6_7_eco.odb flow/final.tcl $(CONSTRAINTS)
+	FINAL_IN=6_7_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 # GDS
 gds: $(BUILD)/final.gds
