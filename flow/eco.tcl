@@ -16,11 +16,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Parasitics of the routed wires, from flow/eco_extract.tcl: extraction alters the wires it reads,
-# so it runs in a session of its own. The nets that the repair changes are estimated from placement:
-# without the estimate first, the resizer built them from the incremental global route, which in
-# run release's fifth round found one of them routed to one of its two loads (RSZ-0074, net18318,
-# whose extracted wire reaches both) and stopped the round.
-estimate_parasitics -placement
+# so it runs in a session of its own
 read_spef -corner slow $out/${stage_in}_slow.spef
 read_spef -corner fast $out/${stage_in}_fast.spef
 report_worst_slack -max
@@ -98,9 +94,19 @@ source [file join [file dirname [info script]] bank_routing.tcl]
 source [file join [file dirname [info script]] route_tail.tcl]
 global_route -start_incremental
 unset_case_analysis $test_inputs
-repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin 0.05
+# The resizer builds the nets that this repair changes from the incremental global route. In run
+# release's fourth round that route held net18318 as routed to one of its two loads (RSZ-0074; its
+# extracted wire reaches both), and the error stopped the round. Such a round goes on with the
+# repair on placement's estimate below, keeping what this one had done. (Estimating from placement
+# before reading the SPEF instead left the timer's parasitics inconsistent, EST-0104.)
+if {[catch {
+  repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin 0.05
+} message]} {
+  if {![string match "*RSZ-0074*" $message]} { error $message }
+  puts "eco: repair on the extracted parasitics stopped ($message), placement's estimate goes on"
+}
 
 # The nets that the repair makes have no extracted parasitics, and the resizer takes them for
 # wire-load nets: in run closure an sg13g2_buf_1 added by the second round drove 677 fF once routed,
