@@ -61,7 +61,7 @@ eco: $(BUILD)/6_7_eco.odb
 # take setup back below zero: in run release the third round's took it from +0.089 to -0.447 ns.
 # $(1): build folder, $(2): round's input stage, $(3): output stage, $(4): electrical margin (%), $(5): setup margin (ns)
 define eco_round
-$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) ECO_MARGIN_PCT=$(4) ECO_SETUP_MARGIN=$(5) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/$(3).log
 endef

@@ -55,11 +55,16 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses ==
   exit
 }
 
-# Places and masters before the edits
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+# Places, masters and nets before the edits. The nets count since a removed buffer leaves its loads on
+# the net before it, whose wire does not reach them.
+proc inst_state {inst} {
+  list [$inst getLocation] [[$inst getMaster] getName] [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
 }
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [inst_state $inst] }
 
 # Clock buffers whose loads see over 140 ps of slew at the slow corner get the next size up, to
 # sg13g2_buf_16 at most, so the trees stay under the 150 ps limit at every corner
@@ -92,6 +97,10 @@ set_dont_use sg13g2_buf_1
 remove_fillers
 source [file join [file dirname [info script]] bank_routing.tcl]
 source [file join [file dirname [info script]] route_tail.tcl]
+# Buffers that the setup repair stacks in series go again (flow/buffer_chains.tcl): in run release's
+# third round 45 sg13g2_buf_2 in series in the beam table's index logic took setup from +0.089 to
+# -0.447 ns once routed.
+source [file join [file dirname [info script]] buffer_chains.tcl]
 global_route -start_incremental
 unset_case_analysis $test_inputs
 # The resizer builds the nets that this repair changes from the incremental global route. In run
@@ -102,6 +111,7 @@ unset_case_analysis $test_inputs
 if {[catch {
   repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  puts "buffer chains: [remove_buffer_chains 10] followers removed"
   repair_timing -hold -hold_margin 0.05
 } message]} {
   if {![string match "*RSZ-0074*" $message]} { error $message }
@@ -116,6 +126,7 @@ if {[catch {
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+puts "buffer chains: [remove_buffer_chains 10] followers removed"
 repair_timing -hold -hold_margin 0.05
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports {scan_in[*]}]
@@ -139,7 +150,7 @@ check_placement -verbose
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [inst_state $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
