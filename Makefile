@@ -54,7 +54,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl flow/route_tail.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
 # Timing and electrical ECO on the routed database
-eco: $(BUILD)/6_7_eco.odb
+eco: $(BUILD)/6_9_eco.odb
 # Five rounds, each on the extracted parasitics of the one before; a round with nothing to repair
 # copies its input. The first one's margins are small, the later ones' cover what the extraction of
 # newly routed nets still added in run closure. The fifth is there since a round's own reroute can
@@ -78,12 +78,18 @@ $(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_macro_pins.tcl flow/b
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_macro_pins.tcl 2>&1 | tee $(1)/$(3).log
 endef
-$(eval $(call eco_pins_round,$(BUILD),6_6_eco,6_7_eco))
+# The clock skew ECO on the extracted parasitics (flow/eco_clock.tcl), and a round that repairs the
+# timing it moves
+$(BUILD)/6_7_clock.odb: $(BUILD)/6_6_eco.odb flow/eco_extract.tcl flow/eco_clock.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
+	OUT_DIR=$(BUILD) ECO_IN=6_6_eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_7_clock_extract.log
+	OUT_DIR=$(BUILD) ECO_IN=6_6_eco ECO_OUT=6_7_clock $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(BUILD)/6_7_clock.log
+$(eval $(call eco_round,$(BUILD),6_7_clock,6_8_eco,30,0.3))
+$(eval $(call eco_pins_round,$(BUILD),6_8_eco,6_9_eco))
 
 # Final database, DEF, netlist and timing on extracted parasitics
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/6_7_eco.odb flow/final.tcl $(CONSTRAINTS)
-	FINAL_IN=6_7_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+$(BUILD)/final.odb: $(BUILD)/6_9_eco.odb flow/final.tcl $(CONSTRAINTS)
+	FINAL_IN=6_9_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 # GDS
 gds: $(BUILD)/final.gds
