@@ -55,10 +55,11 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl flow/route_tail.tcl
 
 # Timing and electrical ECO on the routed database
 eco: $(BUILD)/6_9_eco.odb
-# Five rounds, each on the extracted parasitics of the one before; a round with nothing to repair
-# copies its input. The first one's margins are small, the later ones' cover what the extraction of
-# newly routed nets still added in run closure. The fifth is there since a round's own reroute can
-# take setup back below zero: in run release the third round's took it from +0.089 to -0.447 ns.
+# Five rounds, each on the extracted parasitics of the one before, then the clock skew ECO and a
+# sixth round below; a round with nothing to repair copies its input. The first one's margins are
+# small, the later ones' cover what the extraction of newly routed nets still added in run closure.
+# The fifth is there since a round's own reroute can take setup back below zero: in run release the
+# third round's took it from +0.089 to -0.447 ns.
 # $(1): build folder, $(2): round's input stage, $(3): output stage, $(4): electrical margin (%), $(5): setup margin (ns)
 define eco_round
 $(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
