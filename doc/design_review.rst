@@ -14,7 +14,8 @@ The layout findings name the runs in runs/ that cover them: the trial placement 
 placement_trial), the two full passes of revision A (runs first_pass and second_pass), the rebuild
 from a clean checkout aimed at closing revision A (run closure), its rework (run rework, whose route
 had not converged at the end of its session), the rebuild whose revision A passed sign-off's timing,
-electrical and layout checks (run handoff) and the strip change (runs strip_trial and handoff).
+electrical and layout checks (run handoff), the clean rebuild whose revision A passed sign-off and
+every own check (run release), and the strip change (runs strip_trial, handoff and release).
 SR-1 remains open.
 
 .. list-table::
@@ -68,7 +69,7 @@ SR-1 remains open.
        outline), revision A at about 51.4% at freeze, revision B at 55.4%.
      - outline derivation at freeze (16 rows, 7.03%, specification section *Size*), floorplan
        check, the utilization script on the routed databases of runs first_pass (54.9% on the
-       trial outline), eco (51.95%), closure (52.72%) and handoff (51.13%), and the strip script,
+       trial outline), eco (51.95%), closure (52.72%), handoff (51.13%) and release (51.50%), and the strip script,
        which measures the depth again on revision A's rows (16 rows, 7.266% of the row area on run
        handoff's final revision A). Revision B's utilization on its routed database is measured by
        the same script in ``make signoff`` (utilization-strip).
@@ -132,7 +133,8 @@ SR-1 remains open.
      - first_pass: SRAMs on their own tree from the port, 1.8 ns ahead of the registers at the
        slow corner; no hold cell on an SRAM input since. scripts/clock_tree.tcl checks the lead
        against each SRAM's own driving registers at the slow and fast corners (1.018 ns at the slow
-       corner on run eco's database; 1.482 ns slow and 0.594 ns fast on run handoff's).
+       corner on run eco's database; 1.482 ns slow and 0.594 ns fast on run handoff's; 1.831 ns
+       slow and 0.729 ns fast on run release's).
    * - DR-14
      - Metal5 straps over the tables and the store take the only signal layer over those macros.
      - low

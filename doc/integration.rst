@@ -97,9 +97,8 @@ pins of a group are 6.72 um apart. The south pins stand at y = 0 in revision A a
 revision B. The straps run over the whole height of the west arm and up to the notch in the east,
 and the lowest via stack of revision B sits on its new edge.
 
-Every pin shape of each revision is listed in its pin file (views/scan_converter.pins, and
-views/scan_converter_strip.pins once revision B is signed off: name, direction, use, edge, layer and
-box). The function of every
+Every pin shape of each revision is listed in its pin file (views/scan_converter.pins and
+views/scan_converter_strip.pins: name, direction, use, edge, layer and box). The function of every
 port is given in *Scan converter ports and registers*, section "Ports". Every output comes from a
 flop, and no input reaches an output through logic alone, so the top never sees a path through the
 block.
@@ -123,48 +122,61 @@ Clocks
 
 The block has its own clock trees from the two clock pins. The top balances its registers against
 the clock arrival at the block's registers, which the table gives for each corner as measured on
-the final databases with extracted parasitics (revision A, run handoff, scripts/clock_tree.tcl). The Liberty
+the final databases with extracted parasitics (run release, scripts/clock_tree.tcl). The Liberty
 timing models hold the same latencies in their arcs. The two clocks need no phase relation, and
 both must run while either reset is asserted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 35 35
+   :widths: 14 12 20 12 20 12
 
    * - Clock
      - Corner
      - Register arrival, revision A (ns)
-     - Mean
+     - Mean, A
+     - Register arrival, revision B (ns)
+     - Mean, B
    * - ``clk_core``
      - slow
-     - 2.806 to 3.425
-     - 3.088
+     - 3.497 to 4.007
+     - 3.709
+     - not yet measured
+     - not yet measured
    * - ``clk_core``
      - typical
-     - 1.770 to 2.167
-     - 1.955
+     - 2.199 to 2.520
+     - 2.337
+     - not yet measured
+     - not yet measured
    * - ``clk_core``
      - fast
-     - 1.201 to 1.477
-     - 1.334
+     - 1.494 to 1.710
+     - 1.588
+     - not yet measured
+     - not yet measured
    * - ``clk_ring``
      - slow
-     - 1.788 to 2.115
-     - 2.007
+     - 1.742 to 2.152
+     - 2.053
+     - not yet measured
+     - not yet measured
    * - ``clk_ring``
      - typical
-     - 1.143 to 1.348
-     - 1.281
+     - 1.115 to 1.375
+     - 1.312
+     - not yet measured
+     - not yet measured
    * - ``clk_ring``
      - fast
-     - 0.794 to 0.922
-     - 0.878
+     - 0.771 to 0.942
+     - 0.901
+     - not yet measured
+     - not yet measured
 
-The SRAMs' clock pins lead the registers that drive them by at least 1.482 ns (slow), 0.903 ns
-(typical) and 0.594 ns (fast), and the worst clock-pin slew is 142.1 ps (slow). The skew of
-``clk_core``'s registers is 0.620 ns at the slow corner, 20 ps over the 0.60 ns that the
-specification's timing derivation assumes (signoff/pending); sign-off's setup and hold checks,
-which use these arrivals, pass. Revision B's latencies have not been measured yet.
+In revision A the SRAMs' clock pins lead the registers that drive them by at least 1.831 ns (slow),
+1.112 ns (typical) and 0.729 ns (fast), the worst clock-pin slew is 138.7 ps (slow), and the skew of
+``clk_core``'s registers is 0.510, 0.321 and 0.215 ns against the 0.60, 0.45 and 0.35 ns that the
+specification's timing derivation assumes. Revision B's latencies follow its sign-off in run release.
 
 Resets
 ======

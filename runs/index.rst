@@ -113,6 +113,16 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - 0 router violations
      - not measured
      - strip_trial.rst
+   * - release
+     - clean rebuild of both revisions: strip held to 25% in placement, clk_core skew balance, buffer
+       chains removed, clock skew ECO on the routed database; revision A signed off; revision B from it
+     - +0.412 (A)
+     - 0 (A)
+     - +0.051 (A)
+     - 0 (A), 0 (B's strip stage)
+     - 0 (A)
+     - 1.30 (51.50%, A)
+     - release.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two

@@ -1,8 +1,12 @@
 Strip density, clock skew balance and release 1.0
 ================================================
 
-Run ``release`` builds both revisions from a clean clone with an empty build folder at commit
-e1eb324, at the flow's pinned thread count of 8. It follows run ``handoff`` (runs/handoff.rst), which
+Run ``release`` builds both revisions from a clean clone with an empty build folder, started at
+commit e1eb324 at the flow's pinned thread count of 8 (``make -j2`` of the final GDS and the views
+of each revision, then ``SIGNOFF_ARGS=--record make signoff-a`` and ``signoff-b``). Its ECO stages
+were started again three times for causes that the run found (below): at commit ad206b9 and 471dda9
+from the fourth round, at commit 2e1dc20 from the first round, and at commit 5597aba from the new
+clock skew ECO after the fifth round. It follows run ``handoff`` (runs/handoff.rst), which
 signed off revision A with one own check failing (clock-tree skew at the slow corner) and left
 revision B with a setup miss of -5.618 ns after its strip stage (runs/strip_trial.rst). Three causes
 were changed in the scripts before this run, each first tried on run handoff's power grid (its
@@ -157,3 +161,96 @@ ended with 0 violations. On its database the clock-tree check read 0.510 ns at t
 (3.498 to 4.009 ns). A sixth timing round (6_8) repairs what the moved arrivals change, and the
 round for SRAM outputs (6_9) comes last. The stage's database from its trial, the same script at the
 same thread count on the same input, was taken into this run's build folder.
+
+Revision A
+----------
+
+Sign-off (``make signoff-a`` at commit 9dff55e, which adds the Liberty views of this build, started
+01:50 UTC, 34 minutes): SIGNOFF PASS for signoff/scan_converter.toml, 29 passed, with lock, frozen,
+levels, faults and record not applicable (no lock in the clone; ``signoff run --only lock`` passes in
+the repository's checkout). The project's own checks in the same target: 10 passed, 0 failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run handoff
+     - Run release
+   * - Setup, func, slow (ns)
+     - +0.415
+     - +0.412
+   * - Setup, shift, slow (ns)
+     - +1.535
+     - +0.971
+   * - Hold, worst over modes and corners (ns)
+     - +0.061
+     - +0.051 (shift, fast; func fast +0.081)
+   * - clk_core skew, slow / typical / fast (ns)
+     - 0.620 / 0.397 / 0.276
+     - 0.510 / 0.321 / 0.215
+   * - clk_core insertion, slow (ns)
+     - 2.806 to 3.425
+     - 3.497 to 4.007
+   * - Worst clock-tree pin slew, slow / typical / fast (ps)
+     - 142.1 / 95.3 / 69.1
+     - 138.7 / 93.1 / 64.0
+   * - SRAM clock lead, slow / typical / fast (ns)
+     - 1.482 / 0.903 / 0.594
+     - 1.831 / 1.112 / 0.729
+   * - clk_ring skew, slow (ns)
+     - 0.327
+     - 0.410
+   * - Utilization (scripts/utilization.tcl)
+     - 51.13%
+     - 51.50% (cells 1,298,871 um2)
+   * - Static drop, VDD / VSS, fed at the strap crossings
+     - 0.16% / 0.48%
+     - 0.169% (2.02 mV) / 0.352% (4.22 mV)
+   * - Power, typical, workload (mW)
+     - 70.07
+     - 72.43 (clock 23.06)
+   * - Strip cells in revision A (um2)
+     - 60,565
+     - 15,842 at placement
+
+The clock insertion delay rose by about 0.6 ns with the balance's stages; the port budgets count from
+the registers' mean arrival, and the Liberty views carry the new latencies. Utilization rose by
+0.37 points (the balance's stages and the later ECO rounds); revision B's headroom under 56% is then
+about 10,900 um2 (revision A's cells over 92.734% of its area for standard cells give 55.53%).
+
+Timing through the stages (slow corner, func; ECO figures on each round's extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+   * - placement
+     - +0.031
+     - not measured
+   * - clock trees (placement's estimate)
+     - -0.04
+     - +0.05
+   * - global route
+     - -0.56
+     - -0.05
+   * - routed, before the first ECO round
+     - -0.397
+     - -0.102
+   * - after rounds 1 to 4
+     - -0.040, +0.080, +0.129, +0.152
+     - +0.036, +0.049, +0.050, +0.050
+   * - after round 5 and the clock skew ECO
+     - +0.177
+     - +0.008
+   * - final database after round 6 and the SRAM output round (the flow's extraction)
+     - +0.21
+     - +0.05
+   * - final (sign-off)
+     - +0.412
+     - +0.051
+
+The fourth, fifth and sixth rounds met RSZ-0074 on ``net18318`` each time and went on with the
+repair on placement's estimate. The detailed route converged to 0 violations in four iterations
+(22 minutes).

@@ -1,15 +1,15 @@
 name,figure,value
 scan_converter,bench_voxel_rate_mvps,128.63
-scan_converter,cell_area_um2,1.2897e+06
+scan_converter,cell_area_um2,1.29887e+06
 scan_converter,core_area_um2,4.30207e+06
 scan_converter,die_area_um2,4.30207e+06
-scan_converter,excepted_endpoints,1610
+scan_converter,excepted_endpoints,1612
 scan_converter,exceptions,13
-scan_converter,hold_slack_ns,0.060905
+scan_converter,hold_slack_ns,0.050674
 scan_converter,max_delays_ns,13.234
 scan_converter,period_ns,7.352
-scan_converter,power_mw,70.0669
-scan_converter,setup_slack_ns,0.414511
+scan_converter,power_mw,72.4256
+scan_converter,setup_slack_ns,0.411643
 scan_converter,synth_cells,59988
 scan_converter,timed_endpoints,46164
-scan_converter,wire_length_um,4.06952e+06
+scan_converter,wire_length_um,4.13989e+06

@@ -8,57 +8,55 @@ renderer. It is built flat in IHP SG13G2 at 136.02 MHz with 11 SRAMs, and is con
 ring on its own 25 MHz clock. Revision A is the first stepping's full L outline. Revision B is the same design with a
 16-row strip along the south edge given up, made by a scripted change on revision A's routed database.
 
-![Revision A, routed (run handoff)](runs/handoff.png)
+| Revision A (run release) | Revision B (run release) |
+|---|---|
+| ![Revision A, routed](runs/release.png) | in progress |
 
-The picture is revision A as built from a clean checkout in run `handoff` (runs/handoff.rst): standard cells by
-unit, the eight banks on their side, the two angle tables and the neighbour store in grey, the notch and the rows
-under the plane table in white. The RTL is frozen.
+The pictures are the final databases of run `release` (runs/release.rst), built from a clean checkout with an empty
+build folder: standard cells by unit, the eight banks on their side, the two angle tables and the neighbour store in
+grey, the notch and the rows under the plane table in white. Revision B lacks the 16 rows at the south edge. The RTL is
+frozen.
 
-**Revision A is signed off**: `signoff run signoff/scan_converter.toml --record` ended SIGNOFF PASS (29 checks
-passed, both modes, every corner, extracted parasitics) on the final database of run `handoff`, built from a clean
-checkout with an empty build folder at commit c0ec247 and signed at commit 3dd1423, which adds the Liberty views
-committed from that build and drops the pending rows that it closed. Of the project's own checks in the same
-`make signoff-a`, nine pass and one fails: the clock-tree skew at the slow corner, 0.620 ns against the
-specification's 0.60 ns, which stands in signoff/pending; sign-off's setup and hold, timed on the real clock
-arrivals, pass. Run `handoff` closed what run `closure` had left open at its causes: the via stacks over the banks
-closed half of Metal5, the only signal layer there, and the placer packed the bank channels with logic whose nets
-then went round the banks (runs/handoff.rst).
+**Revision A is signed off** in run `release`: `signoff run signoff/scan_converter.toml --record` ended SIGNOFF PASS
+(29 checks passed, both modes, every corner, extracted parasitics), and the project's own checks in the same `make
+signoff-a` passed, 10 of 10, the clock-tree check at every corner among them (skew 0.510 ns at the slow corner
+against 0.60). The run closed what run `handoff` had left open at its causes: the strip is held to 25% in revision
+A's global placement, so that revision B moves few cells; the clock-tree stage balances clk_core's subtrees, and a
+clock skew ECO on the routed database corrects that balance on the extracted wires; buffer chains that the resizer
+stacks in series are removed after each setup repair (runs/release.rst).
 
-**Revision B** (the strip change) is not signed off and has no committed views. Built in run `handoff` from the
-signed revision A (runs/strip_trial.rst), the strip stage removed 16 rows (7.266% of revision A's area for standard
-cells). Its first start kept one short at the moved pin `scan_in[0]`; with three sites either side of each moved pin
-kept free (commit 2369ce2) it moved 5.54% of the standard cells and routed clean, but setup then read -5.618 ns:
-revision A's placement had put a tight cluster of the trilinear interpolator in the strip under the banks, and the
-strip stage scattered it into the crowded rows there. The cure belongs in revision A's placement (the strip held to
-a low density, as the bank channels are) and needs a rebuild of both revisions. Release 1.0 is not named.
+**Revision B** is being built in the same run from the signed revision A: its strip stage moved 830 of 73,509
+standard cells (1.13%) and routed with no overflow and no violation; its ECO rounds, views and sign-off are in progress,
+and signoff/pending holds it open. Release 1.0 is not named yet.
 
 ## Targets and results
 
-Figures come from `signoff run signoff/scan_converter.toml --record` (runs/signoff.csv) and the project's own scripts
-on the final database of run `handoff`, built at commit c0ec247 and signed at commit 3dd1423. The SRAMs are timed by
-the kit's Liberty views at every corner.
+Figures come from `signoff run signoff/scan_converter.toml --record` and `signoff run
+signoff/scan_converter_strip.toml --record` (runs/signoff.csv) and the project's own scripts on the final databases
+of run `release`, built at commit e1eb324 (revision A's ECO stages from commit 5597aba on, see the run record)
+and signed at commit 9dff55e. The SRAMs are timed by the kit's Liberty views at every corner.
 
-| Target (specification) | Required | Revision A, run handoff |
-|---|---|---|
-| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.415 ns, TNS 0 (shift: +1.535 ns) |
-| Hold, both modes, every corner | slack >= 0 | +0.061 ns (fast) |
-| Slew, capacitance, fanout | kit limits | pass (`electrical`) |
-| Clock-pin slew (sign-off, typical) | <= 150 ps | pass (`clocks`) |
-| Clock-tree pins, own check | 150 ps at every corner | 142.1 ps (slow), 95.3 ps (typical), 69.1 ps (fast) |
-| Skew, clk_core registers | 0.60 / 0.45 / 0.35 ns | 0.620 (slow, miss) / 0.397 / 0.276 ns |
-| SRAM clock lead | 0.90 ns slow, 0.35 ns fast | 1.482 / 0.903 (typical) / 0.594 ns |
-| Insertion delay, clk_core registers | reported | 2.806-3.425 / 1.770-2.167 / 1.201-1.477 ns |
-| Equivalence with the RTL (`rtl`) and with synthesis (`equiv`) | every register | pass |
-| Throughput | >= 123 M voxels/s | 128.63 M voxels/s (bench `test=workload`) |
-| Utilization, revision A | 52% at most | 51.13% (own script) |
-| Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box |
-| South strip | fewest rows removing >= 7.0% | 16 rows, 60.48 um, 7.266% of revision A's area for standard cells |
-| Static IR drop | <= 3% per rail | VDD 0.16% (1.92 mV), VSS 0.48% (5.78 mV), fed where the top's TopMetal2 straps cross the pins |
-| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass |
-| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% (all) and 95% (control), lines 99.6%, branches 99.0% |
-| Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs |
-| Hand-off views, revision A | LEF, Liberty x3, pin file | committed in views/, equal to the rebuilt ones (`rebuilt`) |
-| Power (sign-off, typical, workload activity) | reported | 70.07 mW |
+| Target (specification) | Required | Revision A | Revision B |
+|---|---|---|---|
+| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.412 ns, TNS 0 (shift: +0.971 ns) | in progress |
+| Hold, both modes, every corner | slack >= 0 | +0.051 ns (shift, fast; func +0.081 ns) | in progress |
+| Slew, capacitance, fanout | kit limits | pass (`electrical`, `clocks`) | in progress |
+| Clock-tree pins, own check | 150 ps at every corner | 138.7 / 93.1 / 64.0 ps (slow / typical / fast) | in progress |
+| Skew, clk_core registers | 0.60 / 0.45 / 0.35 ns | 0.510 / 0.321 / 0.215 ns | in progress |
+| SRAM clock lead | 0.90 ns slow, 0.35 ns fast | 1.831 / 1.112 (typical) / 0.729 ns | in progress |
+| Insertion delay, clk_core registers | reported | 3.497-4.007 / 2.199-2.520 / 1.494-1.710 ns | in progress |
+| Equivalence with the RTL (`rtl`) and with synthesis or revision A (`equiv`) | every register | pass | in progress |
+| Throughput | >= 123 M voxels/s | 128.63 M voxels/s (bench `test=workload`) | same netlist function (`equiv`) |
+| Utilization | 52% (A), 56% (B) at most | 51.50% | in progress |
+| Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box | 2933.28 x 1406.16 um, 4,124,661 um2 |
+| South strip | fewest rows removing >= 7.0% | | in progress |
+| Moved standard cells | <= 20% | | in progress |
+| Static IR drop | <= 3% per rail | VDD 0.169% (2.02 mV), VSS 0.352% (4.22 mV), fed where the top's TopMetal2 straps cross the pins | in progress |
+| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass | in progress |
+| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% (all) and 95% (control), lines 99.6%, branches 99.0% | (revision A's RTL) |
+| Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs | scan: in progress |
+| Hand-off views | LEF, Liberty x3, pin file | committed in views/, equal to the rebuilt ones (`rebuilt`) | in progress |
+| Power (sign-off, typical, workload activity) | reported | 72.43 mW | in progress |
 
 ## Layout of the repository
 
@@ -73,7 +71,7 @@ the kit's Liberty views at every corner.
 | flow/ | Yosys, OpenROAD and KLayout scripts, one per stage, the strip change and the views |
 | scripts/ | the project's own checks and their drivers, and the generator of sign-off's IR feed points |
 | signoff/ | sign-off configurations of both revisions, the specification's limits, feed points, pending items |
-| views/ | committed hand-off views: LEF abstract, Liberty at three corners, pin file (revision A; revision B's follow its sign-off) |
+| views/ | committed hand-off views of both revisions: LEF abstract, Liberty at three corners, pin file |
 | runs/ | run table, run records, layout pictures |
 
 ## Tools
