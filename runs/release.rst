@@ -254,3 +254,19 @@ Timing through the stages (slow corner, func; ECO figures on each round's extrac
 The fourth, fifth and sixth rounds met RSZ-0074 on ``net18318`` each time and went on with the
 repair on placement's estimate. The detailed route converged to 0 violations in four iterations
 (22 minutes).
+
+Revision B
+----------
+
+Built by ``make -j2`` of revision B's GDS and views in the same clone, from revision A's final
+database above (started 01:49 UTC).
+
+Strip stage (flow/strip.tcl, 31 minutes): 16 rows, 60.48 um, 7.266% of revision A's area for
+standard cells; 38 south pins moved up by 60.48 um; 830 of 73,509 standard cells moved out of the
+strip and the moved pins' sites (1.13%, fill excluded), against 4,018 of 72,574 (5.54%) in run
+handoff. Global route 0 overflow (run handoff: 86), 5,605,934 um of wire. Detailed route 0
+violations after eight iterations; the antenna rounds put in 83, 1 and 1 diodes, and each detailed
+route after them ended with 0 violations.
+
+ECO rounds: the first read setup -0.087 ns and hold +0.020 ns on the strip stage's extracted wires
+(run handoff's revision B: -5.618 ns), clock pins up to 151.0 ps (four clock buffers sized up).
