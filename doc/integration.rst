@@ -140,43 +140,45 @@ both must run while either reset is asserted.
      - slow
      - 3.497 to 4.007
      - 3.709
-     - not yet measured
-     - not yet measured
+     - 3.459 to 4.082
+     - 3.739
    * - ``clk_core``
      - typical
      - 2.199 to 2.520
      - 2.337
-     - not yet measured
-     - not yet measured
+     - 2.183 to 2.561
+     - 2.358
    * - ``clk_core``
      - fast
      - 1.494 to 1.710
      - 1.588
-     - not yet measured
-     - not yet measured
+     - 1.490 to 1.727
+     - 1.603
    * - ``clk_ring``
      - slow
      - 1.742 to 2.152
      - 2.053
-     - not yet measured
-     - not yet measured
+     - 1.791 to 2.189
+     - 2.083
    * - ``clk_ring``
      - typical
      - 1.115 to 1.375
      - 1.312
-     - not yet measured
-     - not yet measured
+     - 1.147 to 1.401
+     - 1.333
    * - ``clk_ring``
      - fast
      - 0.771 to 0.942
      - 0.901
-     - not yet measured
-     - not yet measured
+     - 0.792 to 0.961
+     - 0.916
 
 In revision A the SRAMs' clock pins lead the registers that drive them by at least 1.831 ns (slow),
 1.112 ns (typical) and 0.729 ns (fast), the worst clock-pin slew is 138.7 ps (slow), and the skew of
 ``clk_core``'s registers is 0.510, 0.321 and 0.215 ns against the 0.60, 0.45 and 0.35 ns that the
-specification's timing derivation assumes. Revision B's latencies follow its sign-off in run release.
+specification's timing derivation assumes. In revision B (run release) the leads are at least 1.860, 1.146 and 0.764 ns, the worst
+clock-pin slew 139.8 ps (slow), and the skew 0.623, 0.377 and 0.237 ns: 23 ps over the limit at the
+slow corner (signoff/pending), since revision B's ECO rounds ran without revision A's clock skew ECO.
 
 Resets
 ======
@@ -254,10 +256,9 @@ at least 5 um apart (the kit's TM2.bR), as this arrangement does, and so must an
 line wider than 5 um that runs beside them for over 50 um, rings included.
 
 Fed only at those crossings (294 points a net, scripts/power_sources.py), the block's static drop
-with the workload's activity is 1.92 mV (0.16%) on VDD and 5.78 mV (0.48%) on VSS on revision A
-(run handoff, sign-off's ``ir``), within its 3% share. The top's own drop to the crossings adds to
-this, so the top's grid must keep the sum within the chip's budget. Revision B has not been
-measured.
+with the workload's activity is 2.02 mV (0.169%) on VDD and 4.22 mV (0.352%) on VSS on revision A
+(run release, sign-off's ``ir``), within its 3% share, and 1.99 mV (0.166%) on VDD and 4.20 mV (0.350%) on VSS on revision B. The top's own drop
+to the crossings adds to this, so the top's grid must keep the sum within the chip's budget.
 
 What the top provides
 =====================

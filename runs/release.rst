@@ -270,3 +270,35 @@ route after them ended with 0 violations.
 
 ECO rounds: the first read setup -0.087 ns and hold +0.020 ns on the strip stage's extracted wires
 (run handoff's revision B: -5.618 ns), clock pins up to 151.0 ps (four clock buffers sized up).
+The second round found nothing to repair (setup +0.099 ns, hold +0.051 ns, clock pins up to
+139.8 ps) and the round for SRAM outputs none over its limit; the final database read +0.10 ns and
++0.05 ns on the flow's extraction. Revision B's build ended at 02:45 UTC (56 minutes from revision
+A's final database).
+
+Own checks of revision B (``make signoff-b`` at commit e37488f, which adds revision B's views):
+
+- strip check: pass. 16 rows, 60.48 um, 7.266%; 11 macros and 27 clock gates and the 50 west, north,
+  east and notch pins unchanged against revision A; the 38 south pins risen by the strip in the same
+  order and spacing; 855 of 73,509 standard cells moved (1.16%, fill excluded; against revision A's
+  final database, so the ECO rounds' resized cells count too), 116,197 of 188,851 instances with fill
+  (61.53%; fill is placed again after the change). Its bad input fails as planted.
+- utilization: 55.45% (cells 1,300,128 um2) against 56%: pass.
+- scan shift through the 8 chains of revision A's order: pass.
+- clock trees: FAIL at the slow corner, clk_core skew 0.623 ns against 0.60 (3.459 to 4.082 ns, lane 0
+  of the line interpolator latest); typical 0.377 ns and fast 0.237 ns pass, worst pin slew 139.8 /
+  90.9 / 65.5 ps, SRAM lead 1.860 / 1.146 / 0.764 ns. Revision B's stages have no clock skew ECO: the
+  strip stage moved leaf buffers and the first ECO round sized up four clock buffers over 140 ps.
+  The cure is revision A's clock skew ECO (flow/eco_clock.tcl) as a stage of revision B after its
+  first ECO round; it is not in this run.
+
+Sign-off of revision B (same ``make signoff-b``, 02:53 to 03:25 UTC): SIGNOFF FAIL for
+signoff/scan_converter_strip.toml, 29 passed, failed only ``frozen``: its pin_order sorted the
+notch's pins voxel_tlast, voxel_tvalid, voxel_tready and voxel_tdata[0], which did not move, to the
+nearest edge of the bounding box, which the strip changes (signoff/pending, a 'tool:' row, with
+scripts/check_strip.tcl standing in), and its ``listed`` item found VDD and VSS in frozen.except
+without a change (removed from the configuration since; not run again). Setup +0.361 ns (func,
+slow; shift +0.821 ns), TNS 0, hold +0.071 ns (shift, fast), equivalence with revision A's netlist,
+DRC, LVS, antenna and routing pass; static drop 0.166% (1.99 mV) on VDD and 0.350% (4.20 mV) on VSS
+fed at the strap crossings; power 72.66 mW. runs/signoff.csv holds the run's figures for
+scan_converter_strip. The own checks in the same target: 4 passed, the clock-tree check failed
+(above).

@@ -11,8 +11,8 @@ gds = "build/scan_converter_strip/final.gds"
 [frozen]
 start = "build/scan_converter/final.odb"
 keep = ["logic", "ports", "pin_order", "pins"]
-except = ["VDD", "VSS", "clk_ring", "rst_ring_n", "ring_*", "scan_en", "test_mode", "scan_in*", "scan_out*"]
-reason = "the south pins rise with the edge by the strip's depth, in the same order and spacing, and the supply straps lose their parts in the strip"
+except = ["clk_ring", "rst_ring_n", "ring_*", "scan_en", "test_mode", "scan_in*", "scan_out*"]
+reason = "the south pins rise with the edge by the strip's depth, in the same order and spacing"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

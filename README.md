@@ -10,7 +10,7 @@ ring on its own 25 MHz clock. Revision A is the first stepping's full L outline.
 
 | Revision A (run release) | Revision B (run release) |
 |---|---|
-| ![Revision A, routed](runs/release.png) | in progress |
+| ![Revision A, routed](runs/release.png) | ![Revision B, routed](runs/release_strip.png) |
 
 The pictures are the final databases of run `release` (runs/release.rst), built from a clean checkout with an empty
 build folder: standard cells by unit, the eight banks on their side, the two angle tables and the neighbour store in
@@ -25,38 +25,41 @@ A's global placement, so that revision B moves few cells; the clock-tree stage b
 clock skew ECO on the routed database corrects that balance on the extracted wires; buffer chains that the resizer
 stacks in series are removed after each setup repair (runs/release.rst).
 
-**Revision B** is being built in the same run from the signed revision A: its strip stage moved 830 of 73,509
-standard cells (1.13%) and routed with no overflow and no violation; its ECO rounds, views and sign-off are in progress,
-and signoff/pending holds it open. Release 1.0 is not named yet.
+**Revision B is not signed off.** Built in the same run from the signed revision A, its strip stage moved 1.16% of the
+standard cells and routed clean, and its timing, electrical, layout, equivalence and IR checks pass; its views are
+committed. Two items stay open in signoff/pending: its own clock-tree check reads a skew of 0.623 ns at the slow corner
+(revision B's stages lack revision A's clock skew ECO), and sign-off's `frozen` check sorts the notch's pins, which
+did not move, to the nearest edge of the bounding box, which the strip changes (a 'tool:' row; scripts/check_strip.tcl
+stands in and finds every west, north, east and notch pin unchanged). Release 1.0 is not named.
 
 ## Targets and results
 
 Figures come from `signoff run signoff/scan_converter.toml --record` and `signoff run
 signoff/scan_converter_strip.toml --record` (runs/signoff.csv) and the project's own scripts on the final databases
 of run `release`, built at commit e1eb324 (revision A's ECO stages from commit 5597aba on, see the run record)
-and signed at commit 9dff55e. The SRAMs are timed by the kit's Liberty views at every corner.
+and signed at commit 9dff55e (A) and e37488f (B). The SRAMs are timed by the kit's Liberty views at every corner.
 
 | Target (specification) | Required | Revision A | Revision B |
 |---|---|---|---|
-| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.412 ns, TNS 0 (shift: +0.971 ns) | in progress |
-| Hold, both modes, every corner | slack >= 0 | +0.051 ns (shift, fast; func +0.081 ns) | in progress |
-| Slew, capacitance, fanout | kit limits | pass (`electrical`, `clocks`) | in progress |
-| Clock-tree pins, own check | 150 ps at every corner | 138.7 / 93.1 / 64.0 ps (slow / typical / fast) | in progress |
-| Skew, clk_core registers | 0.60 / 0.45 / 0.35 ns | 0.510 / 0.321 / 0.215 ns | in progress |
-| SRAM clock lead | 0.90 ns slow, 0.35 ns fast | 1.831 / 1.112 (typical) / 0.729 ns | in progress |
-| Insertion delay, clk_core registers | reported | 3.497-4.007 / 2.199-2.520 / 1.494-1.710 ns | in progress |
-| Equivalence with the RTL (`rtl`) and with synthesis or revision A (`equiv`) | every register | pass | in progress |
+| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.412 ns, TNS 0 (shift: +0.971 ns) | +0.361 ns, TNS 0 (shift: +0.821 ns) |
+| Hold, both modes, every corner | slack >= 0 | +0.051 ns (shift, fast; func +0.081 ns) | +0.071 ns (shift, fast) |
+| Slew, capacitance, fanout | kit limits | pass (`electrical`, `clocks`) | pass (`electrical`, `clocks`) |
+| Clock-tree pins, own check | 150 ps at every corner | 138.7 / 93.1 / 64.0 ps (slow / typical / fast) | 139.8 / 90.9 / 65.5 ps |
+| Skew, clk_core registers | 0.60 / 0.45 / 0.35 ns | 0.510 / 0.321 / 0.215 ns | 0.623 (slow, miss) / 0.377 / 0.237 ns |
+| SRAM clock lead | 0.90 ns slow, 0.35 ns fast | 1.831 / 1.112 (typical) / 0.729 ns | 1.860 / 1.146 (typical) / 0.764 ns |
+| Insertion delay, clk_core registers | reported | 3.497-4.007 / 2.199-2.520 / 1.494-1.710 ns | 3.459-4.082 / 2.183-2.561 / 1.490-1.727 ns |
+| Equivalence with the RTL (`rtl`) and with synthesis or revision A (`equiv`) | every register | pass | pass, against revision A's netlist |
 | Throughput | >= 123 M voxels/s | 128.63 M voxels/s (bench `test=workload`) | same netlist function (`equiv`) |
-| Utilization | 52% (A), 56% (B) at most | 51.50% | in progress |
+| Utilization | 52% (A), 56% (B) at most | 51.50% | 55.45% |
 | Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box | 2933.28 x 1406.16 um, 4,124,661 um2 |
-| South strip | fewest rows removing >= 7.0% | | in progress |
-| Moved standard cells | <= 20% | | in progress |
-| Static IR drop | <= 3% per rail | VDD 0.169% (2.02 mV), VSS 0.352% (4.22 mV), fed where the top's TopMetal2 straps cross the pins | in progress |
-| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass | in progress |
+| South strip | fewest rows removing >= 7.0% | | 16 rows, 60.48 um, 7.266% of revision A's area for standard cells |
+| Moved standard cells | <= 20% | | 855 of 73,509 standard cells (1.16%), fill excluded; 61.53% of instances with fill, which is placed again |
+| Static IR drop | <= 3% per rail | VDD 0.169% (2.02 mV), VSS 0.352% (4.22 mV), fed where the top's TopMetal2 straps cross the pins | VDD 0.166% (1.99 mV), VSS 0.350% (4.20 mV) |
+| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass | pass |
 | Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% (all) and 95% (control), lines 99.6%, branches 99.0% | (revision A's RTL) |
-| Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs | scan: in progress |
-| Hand-off views | LEF, Liberty x3, pin file | committed in views/, equal to the rebuilt ones (`rebuilt`) | in progress |
-| Power (sign-off, typical, workload activity) | reported | 72.43 mW | in progress |
+| Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs | scan: 8 chains shift |
+| Hand-off views | LEF, Liberty x3, pin file | committed in views/, equal to the rebuilt ones (`rebuilt`) | committed in views/, compared by `rebuilt` |
+| Power (sign-off, typical, workload activity) | reported | 72.43 mW | 72.66 mW |
 
 ## Layout of the repository
 
