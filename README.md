@@ -37,7 +37,7 @@ stands in and finds every west, north, east and notch pin unchanged). Release 1.
 Figures come from `signoff run signoff/scan_converter.toml --record` and `signoff run
 signoff/scan_converter_strip.toml --record` (runs/signoff.csv) and the project's own scripts on the final databases
 of run `release`, built at commit e1eb324 (revision A's ECO stages from commit 5597aba on, see the run record)
-and signed at commit 9dff55e (A) and e37488f (B). The SRAMs are timed by the kit's Liberty views at every corner.
+and run through sign-off at commit 9dff55e (A) and e37488f (B). The SRAMs are timed by the kit's Liberty views at every corner.
 
 | Target (specification) | Required | Revision A | Revision B |
 |---|---|---|---|
