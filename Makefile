@@ -79,11 +79,15 @@ $(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_macro_pins.tcl flow/b
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_macro_pins.tcl 2>&1 | tee $(1)/$(3).log
 endef
-# The clock skew ECO on the extracted parasitics (flow/eco_clock.tcl), and a round that repairs the
-# timing it moves
-$(BUILD)/6_7_clock.odb: $(BUILD)/6_6_eco.odb flow/eco_extract.tcl flow/eco_clock.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
-	OUT_DIR=$(BUILD) ECO_IN=6_6_eco $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_7_clock_extract.log
-	OUT_DIR=$(BUILD) ECO_IN=6_6_eco ECO_OUT=6_7_clock $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(BUILD)/6_7_clock.log
+# The clock skew ECO on the extracted parasitics (flow/eco_clock.tcl), followed by a round that
+# repairs the timing it moves
+# $(1): build folder, $(2): input stage, $(3): output stage
+define eco_clock_round
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_clock.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
+	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
+	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(1)/$(3).log
+endef
+$(eval $(call eco_clock_round,$(BUILD),6_6_eco,6_7_clock))
 $(eval $(call eco_round,$(BUILD),6_7_clock,6_8_eco,30,0.3))
 $(eval $(call eco_pins_round,$(BUILD),6_8_eco,6_9_eco))
 
@@ -152,15 +156,17 @@ $(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/bank_routin
 	mkdir -p $(BUILD_STRIP)
 	OUT_DIR=$(BUILD_STRIP) STRIP_FROM=$(BUILD)/final.odb $(OPENROAD) flow/strip.tcl 2>&1 | tee $(BUILD_STRIP)/7_1_strip.log
 
-# Timing and electrical repair of revision B by buffering and sizing: two of revision A's ECO rounds and
-# its round for SRAM outputs
+# Timing and electrical repair of revision B by buffering and sizing: one of revision A's ECO rounds,
+# its clock skew ECO (the strip's moved cells and rerouted clock nets took clk_core's skew at the slow
+# corner from 0.510 to 0.623 ns in run release) with a round after it, and its round for SRAM outputs
 $(eval $(call eco_round,$(BUILD_STRIP),7_1_strip,7_2_eco,30,0.3))
-$(eval $(call eco_round,$(BUILD_STRIP),7_2_eco,7_3_eco,30,0.3))
-$(eval $(call eco_pins_round,$(BUILD_STRIP),7_3_eco,7_4_eco))
+$(eval $(call eco_clock_round,$(BUILD_STRIP),7_2_eco,7_3_clock))
+$(eval $(call eco_round,$(BUILD_STRIP),7_3_clock,7_4_eco,30,0.3))
+$(eval $(call eco_pins_round,$(BUILD_STRIP),7_4_eco,7_5_eco))
 
 strip-final: $(BUILD_STRIP)/final.odb
-$(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_4_eco.odb flow/final.tcl $(CONSTRAINTS)
-	OUT_DIR=$(BUILD_STRIP) FINAL_IN=7_4_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_STRIP)/final.log
+$(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_5_eco.odb flow/final.tcl $(CONSTRAINTS)
+	OUT_DIR=$(BUILD_STRIP) FINAL_IN=7_5_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_STRIP)/final.log
 
 strip-gds: $(BUILD_STRIP)/final.gds
 $(BUILD_STRIP)/final.gds: $(BUILD_STRIP)/final.odb flow/stream.sh
