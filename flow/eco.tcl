@@ -52,6 +52,8 @@ puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misse
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0 && $clock_slew <= 0.14} {
   puts "eco: nothing to repair, $stage_in written as $stage_out"
   file copy -force $out/$stage_in.odb $out/$stage_out.odb
+  # file copy keeps the input's date, cut to the second, which make then reads as older than its input
+  exec touch $out/$stage_out.odb
   exit
 }
 

@@ -44,6 +44,8 @@ puts "eco: [dict size $over] SRAM outputs over their capacitance limit"
 if {[dict size $over] == 0} {
   puts "eco: nothing to repair, $stage_in written as $stage_out"
   file copy -force $out/$stage_in.odb $out/$stage_out.odb
+  # file copy keeps the input's date, cut to the second, which make then reads as older than its input
+  exec touch $out/$stage_out.odb
   exit
 }
 
