@@ -302,3 +302,27 @@ DRC, LVS, antenna and routing pass; static drop 0.166% (1.99 mV) on VDD and 0.35
 fed at the strap crossings; power 72.66 mW. runs/signoff.csv holds the run's figures for
 scan_converter_strip. The own checks in the same target: 4 passed, the clock-tree check failed
 (above).
+
+Revision B with the clock skew ECO (trial)
+------------------------------------------
+
+Revision B's stages now run revision A's clock skew ECO after their first round (Makefile, commit
+918de5f): 7_1_strip, 7_2_eco, 7_3_clock, 7_4_eco, 7_5_eco (SRAM outputs), final. In the run's clone,
+from its revision B databases up to 7_2_eco, the new stages were built at eight threads (03:44 to
+03:55 UTC). The clock ECO measured a stage at 0.116 ns (24 stages) and the latest register without
+stages at 4.011 ns; lanes 0 and 2 of the line interpolator lost one stage each and 38 leaf buffers
+gained one. The round after it and the SRAM output round found nothing to repair (setup +0.10 ns,
+hold +0.05 ns on the flow's extraction).
+
+``make signoff-b`` on that database (commit 5f9a663 with its new Liberty views, 04:00 to 04:33 UTC):
+SIGNOFF OPEN for signoff/scan_converter_strip.toml, 30 passed, open only ``frozen``'s pin_order
+(the 'tool:' row, now keyed so that sign-off reads it; with signoff 1.6d its result is the same as
+above). Setup +0.360 ns (func, slow), hold +0.067 ns, static drop 0.166% (1.99 mV) on VDD and
+0.350% (4.20 mV) on VSS, power 72.79 mW. The own checks: 6 passed, 0 failed. The clock-tree check
+read clk_core skew 0.510 / 0.324 / 0.218 ns (slow / typical / fast; 3.512 to 4.022 ns at slow),
+worst pin slew 139.8 / 90.9 / 65.5 ps; the strip check 857 of 73,509 standard cells moved (1.17%,
+fill excluded; 61.53% with fill); utilization 55.46%.
+
+The ECO round that had nothing to repair copied its input database, whose date ``file copy`` cut to
+the second, so make read the copy as older than its input and would build the stage again on every
+call; the rounds now touch the copy (commit 5f9a663).
