@@ -13,7 +13,7 @@ export OUT_DIR := $(BUILD)
 .DELETE_ON_ERROR:
 
 .PHONY: test model all synth floorplan pdn place cts groute route eco final gds scan-shift scan-shift-bad four-state four-state-bad utilization utilization-bad signoff picture-final congestion picture check-floorplan check-floorplan-bad early clean \
-  clock-tree clock-tree-bad signoff-a signoff-b strip strip-final strip-gds check-strip check-strip-bad utilization-strip scan-shift-strip clock-tree-strip picture-strip views
+  clock-tree clock-tree-bad signoff-a signoff-b strip strip-final strip-gds check-strip check-strip-bad utilization-strip scan-shift-strip clock-tree-strip picture-strip views release
 
 all: place
 
@@ -149,6 +149,13 @@ signoff-a: $(BUILD)/final.gds $(A_VIEWS)
 	bash scripts/signoff_checks.sh scan_converter
 signoff-b: $(BUILD_STRIP)/final.gds $(B_VIEWS)
 	bash scripts/signoff_checks.sh scan_converter_strip
+# The release bars on both revisions, side by side, after make signoff: nothing may be open. Each run
+# renews its revision's folder build/signoff/NAME.
+release: $(BUILD)/final.gds $(A_VIEWS) $(BUILD_STRIP)/final.gds $(B_VIEWS)
+	status=0; \
+	signoff run signoff/scan_converter.toml --release > build/release_scan_converter.log 2>&1 & first=$$!; \
+	signoff run signoff/scan_converter_strip.toml --release > build/release_scan_converter_strip.log 2>&1 || status=1; \
+	wait $$first || status=1; tail -n 2 build/release_scan_converter.log build/release_scan_converter_strip.log; exit $$status
 
 # Revision B: the south strip given up, as a change on revision A's final database
 strip: $(BUILD_STRIP)/7_1_strip.odb

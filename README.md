@@ -90,6 +90,7 @@ uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and P
     make strip-gds          # revision B from revision A's final database (build/scan_converter_strip/)
     make views              # LEF, Liberty (slow, typ, fast), pin file and SDC of both revisions
     make -j2 signoff        # all of it, then both sign-off runs and the project's own checks
+    make release            # after it: signoff run --release on both revisions
     make check-floorplan    # floorplan and scan targets on the placed database
     make model              # regenerate tests/cases from the reference model
     bash .ci/run            # the landing checks: the test command
