@@ -15,7 +15,8 @@ placement_trial), the two full passes of revision A (runs first_pass and second_
 from a clean checkout aimed at closing revision A (run closure), its rework (run rework, whose route
 had not converged at the end of its session), the rebuild whose revision A passed sign-off's timing,
 electrical and layout checks (run handoff), the clean rebuild whose revision A passed sign-off and
-every own check (run release), and the strip change (runs strip_trial, handoff and release).
+every own check (run release), the one clean ``make signoff`` of both revisions for release 1.0 (run
+release_1_0), and the strip change (runs strip_trial, handoff, release and release_1_0).
 SR-1 remains open.
 
 .. list-table::
@@ -72,7 +73,7 @@ SR-1 remains open.
        trial outline), eco (51.95%), closure (52.72%), handoff (51.13%) and release (51.50%), and the strip script,
        which measures the depth again on revision A's rows (16 rows, 7.266% of the row area on run
        handoff's final revision A). Revision B's utilization on its routed database is measured by
-       the same script in ``make signoff`` (utilization-strip).
+       the same script in ``make signoff`` (utilization-strip): 55.46% in run release_1_0.
    * - DR-7
      - Ring-node clock gates placed beside their flops at the south edge lie in the strip, which
        revision B may not move.

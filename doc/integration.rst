@@ -122,7 +122,7 @@ Clocks
 
 The block has its own clock trees from the two clock pins. The top balances its registers against
 the clock arrival at the block's registers, which the table gives for each corner as measured on
-the final databases with extracted parasitics (run release, scripts/clock_tree.tcl). The Liberty
+the final databases with extracted parasitics (run release_1_0, scripts/clock_tree.tcl). The Liberty
 timing models hold the same latencies in their arcs. The two clocks need no phase relation, and
 both must run while either reset is asserted.
 
@@ -140,20 +140,20 @@ both must run while either reset is asserted.
      - slow
      - 3.497 to 4.007
      - 3.709
-     - 3.459 to 4.082
-     - 3.739
+     - 3.512 to 4.022
+     - 3.730
    * - ``clk_core``
      - typical
      - 2.199 to 2.520
      - 2.337
-     - 2.183 to 2.561
-     - 2.358
+     - 2.208 to 2.532
+     - 2.352
    * - ``clk_core``
      - fast
      - 1.494 to 1.710
      - 1.588
-     - 1.490 to 1.727
-     - 1.603
+     - 1.503 to 1.721
+     - 1.599
    * - ``clk_ring``
      - slow
      - 1.742 to 2.152
@@ -176,9 +176,8 @@ both must run while either reset is asserted.
 In revision A the SRAMs' clock pins lead the registers that drive them by at least 1.831 ns (slow),
 1.112 ns (typical) and 0.729 ns (fast), the worst clock-pin slew is 138.7 ps (slow), and the skew of
 ``clk_core``'s registers is 0.510, 0.321 and 0.215 ns against the 0.60, 0.45 and 0.35 ns that the
-specification's timing derivation assumes. In revision B (run release) the leads are at least 1.860, 1.146 and 0.764 ns, the worst
-clock-pin slew 139.8 ps (slow), and the skew 0.623, 0.377 and 0.237 ns: 23 ps over the limit at the
-slow corner (signoff/pending), since revision B's ECO rounds ran without revision A's clock skew ECO.
+specification's timing derivation assumes. In revision B the leads are at least 1.917, 1.174 and
+0.776 ns, the worst clock-pin slew is 139.8 ps (slow), and the skew 0.510, 0.324 and 0.218 ns.
 
 Resets
 ======
@@ -257,7 +256,7 @@ line wider than 5 um that runs beside them for over 50 um, rings included.
 
 Fed only at those crossings (294 points a net, scripts/power_sources.py), the block's static drop
 with the workload's activity is 2.02 mV (0.169%) on VDD and 4.22 mV (0.352%) on VSS on revision A
-(run release, sign-off's ``ir``), within its 3% share, and 1.99 mV (0.166%) on VDD and 4.20 mV (0.350%) on VSS on revision B. The top's own drop
+(run release_1_0, sign-off's ``ir``), within its 3% share, and 1.99 mV (0.166%) on VDD and 4.20 mV (0.350%) on VSS on revision B. The top's own drop
 to the crossings adds to this, so the top's grid must keep the sum within the chip's budget.
 
 What the top provides
@@ -274,6 +273,8 @@ What the top provides
 * The ring neighbours on ``ring_in_*`` and ``ring_out_*``, and a host that uses node id 0x21 unless
   the top sets ``RING_NODE_ID`` otherwise.
 * TopMetal2 supply straps crossing the block's TopMetal1 straps as above, or denser.
+* Metal fill and the kit's density rules over the block's area: the block's GDS carries filler cells
+  but no metal fill, and its sign-off runs did not run the density rules.
 
 SRAM tie-offs
 =============

@@ -123,6 +123,16 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - 0 (A)
      - 1.30 (51.50%, A)
      - release.rst
+   * - release_1_0
+     - one clean make signoff of both revisions and their views (revision B with the clock skew ECO),
+       then the release bars; revision A SIGNOFF PASS, revision B open on the pin-order tool row
+     - +0.412 (A), +0.360 (B)
+     - 0 (A, B)
+     - +0.051 (A), +0.067 (B)
+     - 0 (A), 0 (B's strip stage)
+     - 0 (A, B)
+     - 1.30 (51.50%, A), 1.30 (55.46%, B)
+     - release_1_0.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two

@@ -8,58 +8,70 @@ renderer. It is built flat in IHP SG13G2 at 136.02 MHz with 11 SRAMs, and is con
 ring on its own 25 MHz clock. Revision A is the first stepping's full L outline. Revision B is the same design with a
 16-row strip along the south edge given up, made by a scripted change on revision A's routed database.
 
-| Revision A (run release) | Revision B (run release) |
+| Revision A (run release_1_0) | Revision B (run release_1_0) |
 |---|---|
-| ![Revision A, routed](runs/release.png) | ![Revision B, routed](runs/release_strip.png) |
+| ![Revision A, routed](runs/release_1_0.png) | ![Revision B, routed](runs/release_1_0_strip.png) |
 
-The pictures are the final databases of run `release` (runs/release.rst), built from a clean checkout with an empty
-build folder: standard cells by unit, the eight banks on their side, the two angle tables and the neighbour store in
-grey, the notch and the rows under the plane table in white. Revision B lacks the 16 rows at the south edge. The RTL is
-frozen.
+The pictures are the final databases of run `release_1_0` (runs/release_1_0.rst), one `make -j2 signoff` from a
+clean checkout with an empty build folder: standard cells by unit, the eight banks on their side, the two angle tables
+and the neighbour store in grey, the notch and the rows under the plane table in white. Revision B lacks the 16 rows at
+the south edge. The RTL is frozen.
 
-**Revision A is signed off** in run `release`: `signoff run signoff/scan_converter.toml --record` ended SIGNOFF PASS
-(29 checks passed, both modes, every corner, extracted parasitics), and the project's own checks in the same `make
-signoff-a` passed, 10 of 10, the clock-tree check at every corner among them (skew 0.510 ns at the slow corner
-against 0.60). The run closed what run `handoff` had left open at its causes: the strip is held to 25% in revision
-A's global placement, so that revision B moves few cells; the clock-tree stage balances clk_core's subtrees, and a
-clock skew ECO on the routed database corrects that balance on the extracted wires; buffer chains that the resizer
-stacks in series are removed after each setup repair (runs/release.rst).
+**Release 1.0** is commit f259181: its committed files rebuilt both revisions, their views and both sign-off runs in
+run `release_1_0`, one `make -j2 signoff` from a clean checkout; the commits after it add only that run's records and
+this README. Revision A passes the release bars; revision B's fail on one item that the command gets wrong (below), so
+release 1.0 is named with that item open.
 
-**Revision B is not signed off.** Built in the same run from the signed revision A, its strip stage moved 1.16% of the
-standard cells and routed clean, and its timing, electrical, layout, equivalence and IR checks pass; its views are
-committed. Two items stay open in signoff/pending: its own clock-tree check reads a skew of 0.623 ns at the slow corner
-(revision B's stages lack revision A's clock skew ECO), and sign-off's `frozen` check sorts the notch's pins, which
-did not move, to the nearest edge of the bounding box, which the strip changes (a 'tool:' row; scripts/check_strip.tcl
-stands in and finds every west, north, east and notch pin unchanged). Release 1.0 is not named.
+**Revision A is signed off.** In run `release_1_0`, `signoff run signoff/scan_converter.toml --record` ended SIGNOFF
+PASS (30 checks passed, both modes, every corner, extracted parasitics), the project's own checks in the same `make
+signoff` passed, 10 of 10, and `signoff run signoff/scan_converter.toml --release` then ended SIGNOFF PASS (31
+passed). Each of its databases equals run `release`'s byte for byte, and its views equal the committed ones.
+
+**Revision B is not signed off: one item stays open**, and it is the command's. Built in the same run from revision
+A's final database by the strip change (flow/strip.tcl, then revision A's ECO rounds, its clock skew ECO and its round
+for SRAM outputs), it passes every check of signoff/scan_converter_strip.toml but one, and the project's own checks, 6
+of 6. `signoff run signoff/scan_converter_strip.toml --record` ended SIGNOFF OPEN (30 passed) and `--release` ended
+SIGNOFF FAIL (31 passed, failed only `frozen`): sign-off's `frozen` check sorts each pin to the nearest edge of the
+outline's bounding box, and four pins of the notch, which did not move, lie almost halfway between its top and bottom
+edges, so raising the bottom edge by the strip changes their sorting (signoff/pending, a 'tool:' row). The same check
+finds every pin's shape unchanged, and scripts/check_strip.tcl stands in: the 50 west, north, east and notch pins are
+unchanged against revision A.
 
 ## Targets and results
 
 Figures come from `signoff run signoff/scan_converter.toml --record` and `signoff run
-signoff/scan_converter_strip.toml --record` (runs/signoff.csv) and the project's own scripts on the final databases
-of run `release`, built at commit e1eb324 (revision A's ECO stages from commit 5597aba on, see the run record)
-and run through sign-off at commit 9dff55e (A) and e37488f (B). The SRAMs are timed by the kit's Liberty views at every corner.
+signoff/scan_converter_strip.toml --record` (runs/signoff.csv) and the project's own scripts on the final databases of
+run `release_1_0`, started at commit 918de5f and signed at commits be20e4b (A) and f259181 (B), which differ only in
+the Makefile's `release` target (runs/release_1_0.rst says which commits came into the run's checkout and when). The
+SRAMs are timed by the kit's Liberty views at every corner.
 
 | Target (specification) | Required | Revision A | Revision B |
 |---|---|---|---|
-| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.412 ns, TNS 0 (shift: +0.971 ns) | +0.361 ns, TNS 0 (shift: +0.821 ns) |
-| Hold, both modes, every corner | slack >= 0 | +0.051 ns (shift, fast; func +0.081 ns) | +0.071 ns (shift, fast) |
+| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.412 ns, TNS 0 (shift: +0.971 ns) | +0.360 ns, TNS 0 (shift: +0.821 ns) |
+| Hold, both modes, every corner | slack >= 0 | +0.051 ns (shift, fast; func +0.081 ns) | +0.067 ns (shift, fast; func +0.075 ns) |
 | Slew, capacitance, fanout | kit limits | pass (`electrical`, `clocks`) | pass (`electrical`, `clocks`) |
 | Clock-tree pins, own check | 150 ps at every corner | 138.7 / 93.1 / 64.0 ps (slow / typical / fast) | 139.8 / 90.9 / 65.5 ps |
-| Skew, clk_core registers | 0.60 / 0.45 / 0.35 ns | 0.510 / 0.321 / 0.215 ns | 0.623 (slow, miss) / 0.377 / 0.237 ns |
-| SRAM clock lead | 0.90 ns slow, 0.35 ns fast | 1.831 / 1.112 (typical) / 0.729 ns | 1.860 / 1.146 (typical) / 0.764 ns |
-| Insertion delay, clk_core registers | reported | 3.497-4.007 / 2.199-2.520 / 1.494-1.710 ns | 3.459-4.082 / 2.183-2.561 / 1.490-1.727 ns |
+| Skew, clk_core registers | 0.60 / 0.45 / 0.35 ns | 0.510 / 0.321 / 0.215 ns | 0.510 / 0.324 / 0.218 ns |
+| SRAM clock lead | 0.90 ns slow, 0.35 ns fast | 1.831 / 1.112 (typical) / 0.729 ns | 1.917 / 1.174 (typical) / 0.776 ns |
+| Insertion delay, clk_core registers | reported | 3.497-4.007 / 2.199-2.520 / 1.494-1.710 ns | 3.512-4.022 / 2.208-2.532 / 1.503-1.721 ns |
 | Equivalence with the RTL (`rtl`) and with synthesis or revision A (`equiv`) | every register | pass | pass, against revision A's netlist |
 | Throughput | >= 123 M voxels/s | 128.63 M voxels/s (bench `test=workload`) | same netlist function (`equiv`) |
-| Utilization | 52% (A), 56% (B) at most | 51.50% | 55.45% |
+| Utilization | 52% (A), 56% (B) at most | 51.50% | 55.46% |
 | Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box | 2933.28 x 1406.16 um, 4,124,661 um2 |
 | South strip | fewest rows removing >= 7.0% | | 16 rows, 60.48 um, 7.266% of revision A's area for standard cells |
-| Moved standard cells | <= 20% | | 855 of 73,509 standard cells (1.16%), fill excluded; 61.53% of instances with fill, which is placed again |
+| Moved standard cells | <= 20% | | 857 of 73,509 standard cells (1.17%), fill excluded; 61.53% of instances with fill, which is placed again |
+| Frozen items against revision A | unchanged | | logic, ports and pin shapes pass (`frozen`); pin order open (tool row); macros, clock gates, west, north, east and notch pins unchanged (scripts/check_strip.tcl) |
 | Static IR drop | <= 3% per rail | VDD 0.169% (2.02 mV), VSS 0.352% (4.22 mV), fed where the top's TopMetal2 straps cross the pins | VDD 0.166% (1.99 mV), VSS 0.350% (4.20 mV) |
 | DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass | pass |
 | Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% (all) and 95% (control), lines 99.6%, branches 99.0% | (revision A's RTL) |
 | Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs | scan: 8 chains shift |
-| Hand-off views | LEF, Liberty x3, pin file | committed in views/, equal to the rebuilt ones (`rebuilt`) | committed in views/, compared by `rebuilt` |
-| Power (sign-off, typical, workload activity) | reported | 72.43 mW | 72.66 mW |
+| Hand-off views | LEF, Liberty x3, pin file | committed in views/, equal to the rebuilt ones (`rebuilt`) | committed in views/, equal to the rebuilt ones (`rebuilt`) |
+| Power (sign-off, typical, workload activity) | reported | 72.43 mW | 72.79 mW |
+
+Open and known limits: the pin-order row above; SR-1 of the design review stays open as a known limitation: a tile
+holds two elevation planes, so voxels of a brick that straddles more plane intervals are misses, 3.64% of the example
+geometry's volume with 32x16x1 bricks, 4.32% with 16x16x2 and 15.68% with 8x8x8 (reference model,
+runs/model_miss_share.txt); and the weaknesses that runs/release_1_0.rst lists.
 
 ## Layout of the repository
 
