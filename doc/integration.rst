@@ -273,8 +273,10 @@ What the top provides
 * The ring neighbours on ``ring_in_*`` and ``ring_out_*``, and a host that uses node id 0x21 unless
   the top sets ``RING_NODE_ID`` otherwise.
 * TopMetal2 supply straps crossing the block's TopMetal1 straps as above, or denser.
-* Metal fill and the kit's density rules over the block's area: the block's GDS carries filler cells
-  but no metal fill, and its sign-off runs did not run the density rules.
+* Fill and the kit's density rules over the block's area: the block's GDS carries filler cells but
+  no fill shapes. Its sign-off runs do not run the density rules, and a probe with them on revision
+  A (run release_1_0) missed the global minimum of 35% on Activ and Metal1 to Metal5, the 25% window
+  coverage on the same layers, and TM1.c and TM2.c.
 
 SRAM tie-offs
 =============

@@ -169,9 +169,14 @@ Weaknesses and what was not done
 - duplicates (whole tree) lists repeats in the flow that were left since they are in scripts of built
   stages: the opening of flow/eco_clock.tcl repeats flow/eco.tcl's (database, constraints, parasitics),
   and flow/cts.tcl opens as flow/place.tcl does. Its other rows are in the frozen RTL and the bench.
-- The kit's density rules were not run (``drc`` notes 'density was not checked' in every run): the
-  block carries filler cells but no metal fill, so the top's fill and density check must cover the
-  block's area (doc/integration.rst, what the top provides).
+- The kit's density rules are not in sign-off (``drc`` notes 'density was not checked' in every
+  run). A probe after the run, ``signoff run --only drc`` on a scratch copy of revision A's
+  configuration with ``[decks] density = true`` (07:17 to 07:45 UTC), failed 14 density rules: the
+  global minimum of 35% for Activ and Metal1 to Metal5 (AFil.g, M1.j to M5.j), the 25% coverage of
+  800 um windows (AFil.g2, 6 windows; M1Fil.h to M5Fil.h, 7 to 21 windows) and TM1.c and TM2.c.
+  The block carries filler cells but no fill shapes, so the top's fill and density check must cover
+  its area (doc/integration.rst, what the top provides); a fill stage of the block's own is not
+  written.
 - The GDS of both revisions carries the date of its writing, so a rebuilt GDS differs from an older
   one in those fields only; no GDS is committed.
 
