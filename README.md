@@ -71,7 +71,9 @@ SRAMs are timed by the kit's Liberty views at every corner.
 Open and known limits: the pin-order row above; SR-1 of the design review stays open as a known limitation: a tile
 holds two elevation planes, so voxels of a brick that straddles more plane intervals are misses, 3.64% of the example
 geometry's volume with 32x16x1 bricks, 4.32% with 16x16x2 and 15.68% with 8x8x8 (reference model,
-runs/model_miss_share.txt); and the weaknesses that runs/release_1_0.rst lists.
+runs/model_miss_share.txt); the kit's density rules, which sign-off leaves out and which a probe found missed, since
+the block carries no fill shapes (the top's fill must cover its area, doc/integration.rst); and the other weaknesses
+that runs/release_1_0.rst lists.
 
 ## Layout of the repository
 
