@@ -169,6 +169,11 @@ Weaknesses and what was not done
 - duplicates (whole tree) lists repeats in the flow that were left since they are in scripts of built
   stages: the opening of flow/eco_clock.tcl repeats flow/eco.tcl's (database, constraints, parasitics),
   and flow/cts.tcl opens as flow/place.tcl does. Its other rows are in the frozen RTL and the bench.
+- At ``--release`` sign-off counts the design's own bench alone, whose runs are short: there the
+  control mutant ``low_full[4]`` (core_config.sv:242, the carry of a 32-bit status counter)
+  survives (95% of control mutants; 100% in ``make signoff``, where the extra bench run
+  ``incomplete_wrap`` of about 140 s catches it), and coverage reads 99.6% of lines and 99.0% of
+  branches (99.8% and 99.2% with the extra run).
 - The kit's density rules are not in sign-off (``drc`` notes 'density was not checked' in every
   run). A probe after the run, ``signoff run --only drc`` on a scratch copy of revision A's
   configuration with ``[decks] density = true`` (07:17 to 07:45 UTC), failed 14 density rules: the

@@ -62,8 +62,8 @@ SRAMs are timed by the kit's Liberty views at every corner.
 | Moved standard cells | <= 20% | | 857 of 73,509 standard cells (1.17%), fill excluded; 61.53% of instances with fill, which is placed again |
 | Frozen items against revision A | unchanged | | logic, ports and pin shapes pass (`frozen`); pin order open (tool row); macros, clock gates, west, north, east and notch pins unchanged (scripts/check_strip.tcl) |
 | Static IR drop | <= 3% per rail | VDD 0.169% (2.02 mV), VSS 0.352% (4.22 mV), fed where the top's TopMetal2 straps cross the pins | VDD 0.166% (1.99 mV), VSS 0.350% (4.20 mV) |
-| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass | pass |
-| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% (all) and 95% (control), lines 99.6%, branches 99.0% | (revision A's RTL) |
+| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass (density rules not in sign-off, see below) | pass |
+| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% (all) and 100% (control), lines 99.8%, branches 99.2% with the extra bench run `incomplete_wrap`; at `--release`, which counts the design's own bench alone, 100% and 95% (control: `low_full[4]` of core_config.sv:242 survives), lines 99.6%, branches 99.0% | (revision A's RTL) |
 | Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs | scan: 8 chains shift |
 | Hand-off views | LEF, Liberty x3, pin file | committed in views/, equal to the rebuilt ones (`rebuilt`) | committed in views/, equal to the rebuilt ones (`rebuilt`) |
 | Power (sign-off, typical, workload activity) | reported | 72.43 mW | 72.79 mW |
