@@ -18,9 +18,9 @@ and the neighbour store in grey, the notch and the rows under the plane table in
 the south edge. The RTL is frozen.
 
 **Release 1.0** is commit f259181: its committed files rebuilt both revisions, their views and both sign-off runs in
-run `release_1_0`, one `make -j2 signoff` from a clean checkout; the commits after it add only that run's records and
-this README. Revision A passes the release bars; revision B's fail on one item that the command gets wrong (below), so
-release 1.0 is named with that item open.
+run `release_1_0`, one `make -j2 signoff` from a clean checkout; the commits after it change only that run's records
+and the documents that quote them (README, doc/, runs/). Revision A passes the release bars; revision B's fail on one
+item that the command gets wrong (below), so release 1.0 is named with that item open.
 
 **Revision A is signed off.** In run `release_1_0`, `signoff run signoff/scan_converter.toml --record` ended SIGNOFF
 PASS (30 checks passed, both modes, every corner, extracted parasitics), the project's own checks in the same `make
@@ -32,10 +32,10 @@ A's final database by the strip change (flow/strip.tcl, then revision A's ECO ro
 for SRAM outputs), it passes every check of signoff/scan_converter_strip.toml but one, and the project's own checks, 6
 of 6. `signoff run signoff/scan_converter_strip.toml --record` ended SIGNOFF OPEN (30 passed) and `--release` ended
 SIGNOFF FAIL (31 passed, failed only `frozen`): sign-off's `frozen` check sorts each pin to the nearest edge of the
-outline's bounding box, and four pins of the notch, which did not move, lie almost halfway between its top and bottom
-edges, so raising the bottom edge by the strip changes their sorting (signoff/pending, a 'tool:' row). The same check
-finds every pin's shape unchanged, and scripts/check_strip.tcl stands in: the 50 west, north, east and notch pins are
-unchanged against revision A.
+outline's bounding box, and three pins of the notch, which did not move, lie almost halfway between its top and bottom
+edges, so raising the bottom edge by the strip changes their sorting, and a fourth pin's order beside them
+(signoff/pending, a 'tool:' row). The same check finds every pin's shape unchanged, and scripts/check_strip.tcl stands
+in: the 50 west, north, east and notch pins are unchanged against revision A.
 
 ## Targets and results
 
