@@ -108,9 +108,15 @@ set touched {}
 proc touch {net} { dict set ::touched [$net getName] $net }
 set new_cells {}
 proc add_stage {inst name} {
+  # Revision B starts from revision A's final database, which holds that ECO's stages already
+  set block [ord::get_db_block]
+  set base $name
+  for {set copy 2} {[$block findNet $name] ne "NULL" || [$block findInst "${name}_buffer"] ne "NULL"} {incr copy} {
+    set name ${base}_$copy
+  }
   set input [clock_input $inst]
   set input_net [$input getNet]
-  set stage_net [odb::dbNet_create [ord::get_db_block] $name]
+  set stage_net [odb::dbNet_create $block $name]
   $stage_net setSigType CLOCK
   $input disconnect
   $input connect $stage_net
