@@ -54,7 +54,7 @@ $(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl flow/route_tail.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
 # Timing and electrical ECO on the routed database
-eco: $(BUILD)/6_10_eco.odb
+eco: $(BUILD)/6_11_eco.odb
 # Five rounds, each on the extracted parasitics of the one before, then the clock skew ECO and a
 # sixth round below; a round with nothing to repair copies its input. The first one's margins are
 # small, the later ones' cover what the extraction of newly routed nets still added in run closure.
@@ -88,18 +88,26 @@ $(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_clock.tcl flow/stage.
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(1)/$(3).log
 endef
+# Repeaters on clock nets whose sg13g2_buf_16 driver leaves a far load over 140 ps (flow/eco_clock_repeaters.tcl),
+# which writes its input unchanged where there is none
+define eco_repeater_round
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_clock_repeaters.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
+	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
+	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_clock_repeaters.tcl 2>&1 | tee $(1)/$(3).log
+endef
 $(eval $(call eco_clock_round,$(BUILD),6_6_eco,6_7_clock))
 $(eval $(call eco_round,$(BUILD),6_7_clock,6_8_eco,30,0.3))
 # The round after the clock ECO can lose its extracted parasitics to RSZ-0074 and go on with placement's
 # estimate, whose hold buffers then cost setup once routed: in run clock_eco it left -0.142 ns (12
 # endpoints, two sg13g2_dlygate4sd3_1 on one path). A second round repairs on the extraction.
-$(eval $(call eco_round,$(BUILD),6_8_eco,6_9_eco,30,0.3))
-$(eval $(call eco_pins_round,$(BUILD),6_9_eco,6_10_eco))
+$(eval $(call eco_repeater_round,$(BUILD),6_8_eco,6_9_repeat))
+$(eval $(call eco_round,$(BUILD),6_9_repeat,6_10_eco,30,0.3))
+$(eval $(call eco_pins_round,$(BUILD),6_10_eco,6_11_eco))
 
 # Final database, DEF, netlist and timing on extracted parasitics
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/6_10_eco.odb flow/final.tcl $(CONSTRAINTS)
-	FINAL_IN=6_10_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+$(BUILD)/final.odb: $(BUILD)/6_11_eco.odb flow/final.tcl $(CONSTRAINTS)
+	FINAL_IN=6_11_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 # GDS
 gds: $(BUILD)/final.gds
@@ -170,17 +178,18 @@ $(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/bank_routin
 
 # Timing and electrical repair of revision B by buffering and sizing: one of revision A's ECO rounds,
 # its clock skew ECO (in release 1.0 the strip's moved cells and rerouted clock nets took clk_core's
-# skew at the slow corner from 0.510 to 0.623 ns) with two rounds after it, as in revision A, and its
-# round for SRAM outputs
+# skew at the slow corner from 0.510 to 0.623 ns) with two rounds after it and the clock repeaters
+# between them, as in revision A, and its round for SRAM outputs
 $(eval $(call eco_round,$(BUILD_STRIP),7_1_strip,7_2_eco,30,0.3))
 $(eval $(call eco_clock_round,$(BUILD_STRIP),7_2_eco,7_3_clock))
 $(eval $(call eco_round,$(BUILD_STRIP),7_3_clock,7_4_eco,30,0.3))
-$(eval $(call eco_round,$(BUILD_STRIP),7_4_eco,7_5_eco,30,0.3))
-$(eval $(call eco_pins_round,$(BUILD_STRIP),7_5_eco,7_6_eco))
+$(eval $(call eco_repeater_round,$(BUILD_STRIP),7_4_eco,7_5_repeat))
+$(eval $(call eco_round,$(BUILD_STRIP),7_5_repeat,7_6_eco,30,0.3))
+$(eval $(call eco_pins_round,$(BUILD_STRIP),7_6_eco,7_7_eco))
 
 strip-final: $(BUILD_STRIP)/final.odb
-$(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_6_eco.odb flow/final.tcl $(CONSTRAINTS)
-	OUT_DIR=$(BUILD_STRIP) FINAL_IN=7_6_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_STRIP)/final.log
+$(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_7_eco.odb flow/final.tcl $(CONSTRAINTS)
+	OUT_DIR=$(BUILD_STRIP) FINAL_IN=7_7_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_STRIP)/final.log
 
 strip-gds: $(BUILD_STRIP)/final.gds
 $(BUILD_STRIP)/final.gds: $(BUILD_STRIP)/final.odb flow/stream.sh

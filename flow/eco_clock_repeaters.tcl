@@ -1,0 +1,114 @@
+# Clock repeaters on a routed database (ECO_IN to ECO_OUT), on the extracted parasitics of
+# flow/eco_extract.tcl. The ECO rounds upsize a clock driver whose loads see over 140 ps of slew, but
+# an sg13g2_buf_16 has no larger size, and on a long H-tree net the far loads then stay slow: in run
+# clock_eco revision B's u_geometry_unit_elevation_clk_level7_buffer_1 drove 965 um of wire to two
+# loads, and the far one read 152.5 ps. Such a net gets an sg13g2_buf_8 halfway to its slowest load,
+# which then drives that load and every load within 30 um of it. A database without such a net is
+# written unchanged. The next ECO round repairs the timing that the moved arrivals change.
+source [file join [file dirname [info script]] stage.tcl]
+set slew_limit 0.14
+set reach [expr {30 * $micron}]
+
+proc pin_slew {iterm} {
+  get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max
+}
+
+# Clock nets over the limit behind the largest buffer: {net driver slowest load}
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set worst 0.0
+  set slowest NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set slew [pin_slew $iterm]
+    if {$slew > $worst} {
+      set worst $slew
+      set slowest $iterm
+    }
+  }
+  if {$driver eq "NULL" || $worst <= $slew_limit || [[$driver getMaster] getName] ne "sg13g2_buf_16"} continue
+  puts [format "eco repeaters: %s, %.1f ps at %s/%s" [$net getName] [expr {$worst * 1000}] \
+    [[$slowest getInst] getName] [[$slowest getMTerm] getName]]
+  lappend slow_nets [list $net $driver $slowest]
+}
+if {[llength $slow_nets] == 0} {
+  puts "eco repeaters: no clock net over [expr {$slew_limit * 1000}] ps behind sg13g2_buf_16, $stage_in written as $stage_out"
+  file copy -force $out/$stage_in.odb $out/$stage_out.odb
+  # file copy keeps the input's date, cut to the second, which make then reads as older than its input
+  exec touch $out/$stage_out.odb
+  exit
+}
+
+source [file join [file dirname [info script]] bank_routing.tcl]
+source [file join [file dirname [info script]] route_tail.tcl]
+take_fill
+global_route -start_incremental
+
+# A repeater halfway to the slowest load, for it and the loads near it. Halfway is taken along an L
+# from the driver to the load whose corner is not in the notch, since such a net runs round it.
+proc halfway {x0 y0 x1 y1} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set corner_x [expr {$x0}]
+  set corner_y [expr {$y1}]
+  if {$corner_x > $::corner_x * $micron && $corner_y > $::corner_y * $micron} {
+    set corner_x $x1
+    set corner_y $y0
+  }
+  set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2}]
+  set first [expr {abs($corner_x - $x0) + abs($corner_y - $y0)}]
+  if {$half <= $first} {
+    set fraction [expr {$first ? double($half) / $first : 0.0}]
+    return [list [expr {round($x0 + ($corner_x - $x0) * $fraction)}] [expr {round($y0 + ($corner_y - $y0) * $fraction)}]]
+  }
+  set rest [expr {abs($x1 - $corner_x) + abs($y1 - $corner_y)}]
+  set fraction [expr {double($half - $first) / $rest}]
+  return [list [expr {round($corner_x + ($x1 - $corner_x) * $fraction)}] [expr {round($corner_y + ($y1 - $corner_y) * $fraction)}]]
+}
+set touched {}
+set new_cells {}
+foreach item $slow_nets {
+  lassign $item net driver slowest
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [[$slowest getInst] getLocation] load_x load_y
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $load_x) + abs($y - $load_y) <= $reach} { lappend moved $iterm }
+  }
+  set name "[$net getName]_repeater"
+  set repeated [odb::dbNet_create $block $name]
+  $repeated setSigType CLOCK
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $repeated
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${name}_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $repeated
+  $buffer setLocation {*}[halfway $driver_x $driver_y $load_x $load_y]
+  $buffer setPlacementStatus PLACED
+  dict set touched [$net getName] $net
+  dict set touched $name $repeated
+  lappend new_cells [$buffer getName]
+  puts "eco repeaters: [$net getName] split, [llength $moved] loads behind ${name}_buffer"
+}
+
+# Legalization of the repeaters only, and the touched nets routed again
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $new_cells} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+eco_route $touched $reports $stage_out
+
+write_db $out/$stage_out.odb
