@@ -430,6 +430,13 @@ clock-tree stage counts them by kind. ``clk_ring`` has the same structure from t
 one tap at the ring node and fan buffers for its 19 domains, and its domains are balanced only where
 they end more than 0.3 ns early.
 
+Once routed, the leaves of a domain spread by 0.22 to 0.44 ns at the slow corner, and the domains
+move against each other by up to 0.2 ns, so the skew reads about 0.6 ns. A clock ECO on the routed
+database (flow/eco_clock.tcl) therefore moves each domain by whole sg13g2_buf_2 stages in front of
+its top buffer, on the extracted arrivals, until the domains end within a stage of the latest, and
+gives a stage to each leaf buffer whose registers all arrive more than 0.40 ns ahead of the latest.
+In revision A this takes 86 stages (run record *Clock ECO fixes: run clock_eco*).
+
 Note that a gate gets its clock at its tap, about 2 ns ahead of its registers at the slow corner, so
 the logic that sets its enable has that much less of the period. The enables are timed by the
 gating checks at every corner, and the clock-tree stage's setup repair sees them as any other path.

@@ -5,8 +5,11 @@
 # loads, and the far one read 152.5 ps. Such a net gets an sg13g2_buf_8 halfway to its slowest load,
 # which then drives that load and every load within 30 um of it. A database without such a net is
 # written unchanged. The next ECO round repairs the timing that the moved arrivals change.
+# The repeater delays its loads' registers, so only nets within 5 ps of the 150 ps limit get one: at
+# 140 ps, revision A's same net (142.3 ps) got one too, and its latest register moved from 3.414 to
+# 3.505 ns, the skew from 0.390 to 0.481 ns.
 source [file join [file dirname [info script]] stage.tcl]
-set slew_limit 0.14
+set slew_limit 0.145
 set reach [expr {30 * $micron}]
 
 proc pin_slew {iterm} {

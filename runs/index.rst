@@ -153,6 +153,16 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - see record
      - see record
      - clock_network.rst
+   * - clock_eco
+     - the clock ECO and ECO-round fixes on run clock_network's routed revision A (clock-tree stage
+       rebuilt byte for byte), then revision B, views and sign-off of both
+     - +0.280 (A), B_SETUP (B)
+     - 0 (A, B)
+     - +0.031 (A), B_HOLD (B)
+     - 0 (A), 0 (B's strip stage)
+     - 0 (A, B)
+     - 1.28 (50.94%, A), B_AREA (B_UTIL%, B)
+     - clock_eco.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two
