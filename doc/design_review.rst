@@ -23,7 +23,7 @@ The clock network of release 1.1 went through a review of the same kind, by one 
 the requirements and the plan's clock network section against the budgets, with release 1.0's run
 records for figures. Its findings are CR-1 to CR-3. The fixes are in the flow. Run clock_network
 built revision A with them and took it through sign-off, and run clock_eco, with the flow's later
-fixes, built and signed off both revisions.
+fixes, built both revisions and took them through sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -122,7 +122,7 @@ Clocks
 
 The block has its own clock trees from the two clock pins. The top balances its registers against
 the clock arrival at the block's registers, which the table gives for each corner as measured on
-the final databases with extracted parasitics (run release_1_0, scripts/clock_tree.tcl). The Liberty
+the final databases with extracted parasitics (run clock_eco, scripts/clock_tree.tcl). The Liberty
 timing models hold the same latencies in their arcs. The two clocks need no phase relation, and
 both must run while either reset is asserted.
 
@@ -138,38 +138,38 @@ both must run while either reset is asserted.
      - Mean, B
    * - ``clk_core``
      - slow
-     - 3.497 to 4.007
-     - 3.709
+     - 3.024 to 3.414
+     - 3.244
      - 3.512 to 4.022
      - 3.730
    * - ``clk_core``
      - typical
-     - 2.199 to 2.520
-     - 2.337
+     - 1.903 to 2.157
+     - 2.041
      - 2.208 to 2.532
      - 2.352
    * - ``clk_core``
      - fast
-     - 1.494 to 1.710
-     - 1.588
+     - 1.272 to 1.452
+     - 1.369
      - 1.503 to 1.721
      - 1.599
    * - ``clk_ring``
      - slow
-     - 1.742 to 2.152
-     - 2.053
+     - 1.640 to 1.982
+     - 1.774
      - 1.791 to 2.189
      - 2.083
    * - ``clk_ring``
      - typical
-     - 1.115 to 1.375
-     - 1.312
+     - 1.052 to 1.259
+     - 1.133
      - 1.147 to 1.401
      - 1.333
    * - ``clk_ring``
      - fast
-     - 0.771 to 0.942
-     - 0.901
+     - 0.724 to 0.862
+     - 0.776
      - 0.792 to 0.961
      - 0.916
 

@@ -156,12 +156,12 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
    * - clock_eco
      - the clock ECO and ECO-round fixes on run clock_network's routed revision A (clock-tree stage
        rebuilt byte for byte), then revision B, views and sign-off of both
-     - +0.280 (A), B_SETUP (B)
+     - +0.280 (A), not yet read (B)
      - 0 (A, B)
-     - +0.031 (A), B_HOLD (B)
+     - +0.031 (A), not yet read (B)
      - 0 (A), 0 (B's strip stage)
      - 0 (A, B)
-     - 1.28 (50.94%, A), B_AREA (B_UTIL%, B)
+     - 1.28 (50.94%, A), 1.29 (54.99%, B)
      - clock_eco.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example

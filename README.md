@@ -44,9 +44,9 @@ in: the 50 west, north, east and notch pins are unchanged against revision A.
 | 1.0 | f259181 | release_1_0 (runs/release_1_0.rst) | both revisions closed; revision A signed off, revision B open on one 'tool:' row |
 | 1.1 | not yet named | | clock network rebuilt from the floorplan, for lower insertion delay and clock power; fill kept in place by every stage |
 
-A release's commit rebuilds it: `git checkout COMMIT && make -j2 signoff`. The commits after release 1.0 up to the
-commit that names release 1.1 change the flow for release 1.1 (below), and `make` at them builds release 1.1's clock
-network, whose Liberty views are not yet committed.
+A release's commit rebuilds it: `git checkout COMMIT && make -j2 signoff`. The commits after release 1.0 change the
+flow for release 1.1 (below), and `make` at them builds release 1.1's clock network. From commit 27dfeca on, the
+committed views are those of that network, from run `clock_eco`.
 
 ## Release 1.1 in progress: clock network
 
@@ -54,40 +54,44 @@ The flow now builds the clock network itself (flow/cts.tcl, doc/specification.rs
 trunk from the west pin to a distribution point near the registers' centroid, branches of equal stage count to four
 taps, the nine `clk_core` gates at their registers' centroids, an H-tree over each gate's registers and over each
 tap's share of the ungated registers, and counted delay stages for balance. `clk_ring` has the same structure from
-its south pin. Every stage now keeps the fill cells that no change displaces, so the strip change moves little fill.
-The figures below are revision A's from run `clock_network` (runs/clock_network.rst), one build from a clean checkout
-at commit 184fa63, and from sign-off of that revision (`signoff run signoff/scan_converter.toml --record` with the
-run's own views committed for its `rebuilt` check). Revision B's strip stage was built from it; its ECO rounds and
-sign-off were not run. Release 1.1 is therefore not named.
+its south pin. On the routed database, a clock ECO moves domains and leaves by whole stages, and a repeater stage
+splits any clock net behind an sg13g2_buf_16 whose far load reads over 145 ps. Every stage keeps the fill cells that
+no change displaces, so the strip change moves little fill.
 
-| Figure (revision A, slow corner unless stated) | Release 1.0 (run release_1_0) | Release 1.1 target | Run clock_network |
-|---|---|---|---|
-| Latest clk_core register insertion | 4.007 ns | at most 3.0 ns | 3.418 ns (2.798 to 3.418; typical 1.766 to 2.137, fast 1.188 to 1.427) |
-| clk_core skew, slow / typical / fast | 0.510 / 0.321 / 0.215 ns | at most 0.45 ns slow | 0.620 / 0.371 / 0.239 ns (over the specification's 0.60 ns at the slow corner) |
-| SRAM clock lead, slow / fast | 1.831 / 0.729 ns | 0.9 to 1.83 ns slow, at least 0.35 ns fast | 1.508 / 0.593 ns (typical 0.915 ns) |
-| Clock-tree pin slew, every corner and mode | 138.7 ps slow | at most 150 ps | 159.0 / 106.9 / 92.6 ps, 19 pins over 150 ps at the slow corner |
-| Sign-off's clock_power_mw (typical, locked workload) | 23.06 mW | at most 20.0 mW | 17.09 mW |
-| Sign-off's power_mw | 72.43 mW | at most 69.5 mW | 66.31 mW |
-| Delay stages for balance | about 660 | aim fewer than 100 | 123: clk_core 54 for domains and 39 for leaves at the clock-tree stage, 21 from the clock ECO; clk_ring 9 |
-| Clock buffers, per clock | not reported | reported | clk_core 3,221 (308 sg13g2_buf_1, 1,725 buf_2, 1,031 buf_4, 113 buf_8, 44 buf_16); clk_ring 193 |
+Run `clock_eco` (runs/clock_eco.rst) built the flow of commit 785b48d for both revisions, from run `clock_network`'s
+routed revision A (runs/clock_network.rst), whose clock-tree stage it rebuilt byte for byte, and ran
+`SIGNOFF_ARGS=--record make signoff-a` and `signoff-b` in its clone, with its own views committed there for the
+`rebuilt` check. Its views are committed at commit 27dfeca. Release 1.1 is named once one `make -j2 signoff` from a
+clean checkout at that commit, with an empty build folder, passes as run `clock_eco` did, followed by the release bars;
+that run has not been made.
 
-Sign-off of run `clock_network`'s revision A ended SIGNOFF PASS (30 passed): setup +0.374 ns (func) and +0.902 ns
-(shift) at the slow corner, TNS 0, hold +0.020 ns (shift, fast; func +0.024 ns), utilization 51.18%, static drop
-0.45% (5.45 mV), mutants 100% and 100% (control), lines 99.8%, branches 99.2%. The project's own checks passed 9 of
-10. The revision misses two of the specification's clock-tree limits at the slow corner, which its own clock-tree
-check reports: clk_core skew 0.620 ns against 0.60 ns, and 19 of 17,501 clock-tree pins over 150 ps
-(worst 159.0 ps). Both trace to faults of the flow, fixed at commit 0e309a2, which no run has built yet, so it is not
-known whether the fixes bring the revision within the limits: the clock ECO on the routed database took a level-5
-buffer for each domain's top and so moved only part of some domains, and the ECO rounds could not size the
-sg13g2_buf_1 and sg13g2_buf_2 drivers behind 14 of the 19 pins. The insertion target of
-3.0 ns is missed by four structures of the tree (runs/clock_network.rst; best 3.418 ns extracted, 2.86 to 3.31 ns on
-placement's estimate): a stage costs 0.15 to 0.25 ns at the slow corner, and the gated registers of the geometry
-unit and the lanes span up to 1,740 x 1,360 um, so a gate at their centroid drives a tree across half the die, some 16
-stages from the pin to the farthest register.
+| Figure (slow corner unless stated) | Release 1.0, A (run release_1_0) | Release 1.1 target (A) | Run clock_eco, A | Run clock_eco, B |
+|---|---|---|---|---|
+| Latest clk_core register insertion | 4.007 ns | at most 3.0 ns | 3.414 ns (3.024 to 3.414; typical 1.903 to 2.157, fast 1.272 to 1.452) | 3.462 ns (3.023 to 3.462; typical 1.909 to 2.178, fast 1.279 to 1.470) |
+| clk_core skew, slow / typical / fast | 0.510 / 0.321 / 0.215 ns | at most 0.45 ns slow | 0.390 / 0.254 / 0.181 ns | 0.439 / 0.270 / 0.191 ns |
+| SRAM clock lead, slow / typical / fast | 1.831 / 1.112 / 0.729 ns | 0.9 to 1.83 ns slow, at least 0.35 ns fast | 1.607 / 0.976 / 0.635 ns | 1.732 / 1.055 / 0.689 ns |
+| Worst clock-tree pin slew, slow / typical / fast | 138.7 / 93.1 / 64.0 ps | at most 150 ps | 148.9 / 106.9 / 92.6 ps | 139.9 / 98.2 / 88.2 ps |
+| Sign-off's clock_power_mw (typical, locked workload) | 23.06 mW | at most 20.0 mW | 17.20 mW | not yet read (sign-off still running) |
+| Sign-off's power_mw | 72.43 mW | at most 69.5 mW | 66.45 mW | not yet read (sign-off still running) |
+| Delay stages for balance | about 660 | aim fewer than 100 | 188: clk_core 93 (54 domain, 39 leaf) at the clock-tree stage and 86 (12 domain, 74 leaf) from the clock ECO; clk_ring 9 | 230: as A, and 42 (8 domain, 34 leaf) from its own clock ECO |
+| Clock buffers, per clock (no inverters) | not reported | reported | clk_core 3,286 (306 sg13g2_buf_1, 1,776 buf_2, 1,046 buf_4, 114 buf_8, 44 buf_16); clk_ring 193 | clk_core 3,329 (305, 1,804, 1,056, 119, 45); clk_ring 193 |
+| Setup, func / shift | +0.412 / +0.971 ns, TNS 0 | slack >= 0 | +0.280 / +0.902 ns, TNS 0 | not yet read (sign-off still running) |
+| Hold (fast), shift / func | +0.051 / +0.081 ns | slack >= 0 | +0.031 / +0.031 ns | not yet read (sign-off still running) |
+| Utilization | 51.50% | 52% (A), 56% (B) | 50.94% | 54.99% |
+| Moved share of the strip change, without / with fill | (B) 1.17% / 61.53% | both at most 20% | | 1.17% (864 of 73,702) / 7.50% (14,291 of 190,545) |
+| Sign-off and own checks | SIGNOFF PASS, 10 of 10 | SIGNOFF PASS | SIGNOFF PASS (30 passed), own checks 10 of 10 | not yet read (sign-off still running) |
 
-The strip change now moves little fill: on run `clock_network`'s revision A, the strip stage moved 771 of 73,528
-standard cells (1.05%) and 13,030 of 190,508 instances with fill (6.84%), against 1.17% and 61.53% in release 1.0
-(scripts/check_strip.tcl on the strip stage's database, before revision B's ECO rounds).
+Two of the release's aims are missed, each after the attempts that runs/clock_network.rst and runs/clock_eco.rst
+record. The latest `clk_core` register arrives 3.414 ns after the port in revision A, against 3.0 ns. Four structures
+of the tree were built at the clock-tree stage (best 2.86 to 3.31 ns on placement's estimate) and two runs routed the
+kept one (3.418 and 3.414 ns). A stage costs 0.15 to 0.25 ns at the slow corner, and the gated registers of the
+geometry unit span up to 1,740 x 1,360 um, so a gate at their centroid needs some 16 stages from the pin to the
+farthest register. The delay stages for balance number 188 in revision A, against an aim of fewer than 100. The
+clock-tree stage places 93 for `clk_core` and 9 for `clk_ring`, but on extracted wires the leaves of each domain still
+spread by 0.22 to 0.44 ns, and the clock ECO needs 86 more (74 of them for single leaves) to take the skew from
+0.620 to 0.390 ns. Run clock_network, whose clock ECO moved only parts of the domains, had 123 stages and 0.620
+ns. The trunk's rule of
+double width and spacing is given up, since the ECO rounds' detailed router broke every net that had it (DRT-0206).
 
 ## Targets and results
 
