@@ -140,44 +140,44 @@ both must run while either reset is asserted.
      - slow
      - 3.024 to 3.414
      - 3.244
-     - 3.512 to 4.022
-     - 3.730
+     - 3.023 to 3.462
+     - 3.280
    * - ``clk_core``
      - typical
      - 1.903 to 2.157
      - 2.041
-     - 2.208 to 2.532
-     - 2.352
+     - 1.909 to 2.178
+     - 2.059
    * - ``clk_core``
      - fast
      - 1.272 to 1.452
      - 1.369
-     - 1.503 to 1.721
-     - 1.599
+     - 1.279 to 1.470
+     - 1.379
    * - ``clk_ring``
      - slow
      - 1.640 to 1.982
      - 1.774
-     - 1.791 to 2.189
-     - 2.083
+     - 1.736 to 2.055
+     - 1.849
    * - ``clk_ring``
      - typical
      - 1.052 to 1.259
      - 1.133
-     - 1.147 to 1.401
-     - 1.333
+     - 1.116 to 1.310
+     - 1.186
    * - ``clk_ring``
      - fast
      - 0.724 to 0.862
      - 0.776
-     - 0.792 to 0.961
-     - 0.916
+     - 0.764 to 0.900
+     - 0.811
 
-In revision A the SRAMs' clock pins lead the registers that drive them by at least 1.831 ns (slow),
-1.112 ns (typical) and 0.729 ns (fast), the worst clock-pin slew is 138.7 ps (slow), and the skew of
-``clk_core``'s registers is 0.510, 0.321 and 0.215 ns against the 0.60, 0.45 and 0.35 ns that the
-specification's timing derivation assumes. In revision B the leads are at least 1.917, 1.174 and
-0.776 ns, the worst clock-pin slew is 139.8 ps (slow), and the skew 0.510, 0.324 and 0.218 ns.
+In revision A the SRAMs' clock pins lead the registers that drive them by at least 1.607 ns (slow),
+0.976 ns (typical) and 0.635 ns (fast), the worst clock-pin slew is 148.9 ps (slow), and the skew of
+``clk_core``'s registers is 0.390, 0.254 and 0.181 ns against the 0.60, 0.45 and 0.35 ns that the
+specification's timing derivation assumes. In revision B the leads are at least 1.732, 1.055 and
+0.689 ns, the worst clock-pin slew is 139.9 ps (slow), and the skew 0.439, 0.270 and 0.191 ns.
 
 Resets
 ======
