@@ -50,10 +50,10 @@ sign-off (``SIGNOFF_ARGS=--record make signoff-a``, 22:16 to 22:50 UTC) failed o
 
 The round after the clock ECO (6_8_eco) read +0.057 ns on its input, then stopped its repair on the
 extracted wires at RSZ-0074 and went on with placement's estimate, where hold repair inserted 192
-buffers. The failing path carries two of them (``hold20124`` and ``hold20125``,
-sg13g2_dlygate4sd3_1, 0.67 ns each) and two sg13g2_buf_1 fanout buffers with 0.70 to 0.78 ns of
-slew. Its capture register sits in the gate walker's
-domain, which the clock ECO had moved by two stages. Commit b2ae67f adds a second round after the
+buffers. The failing path carries two hold buffers (``hold20124`` and ``hold20125``,
+sg13g2_dlygate4sd3_1, 0.67 ns each; which round inserted them was not traced) and two sg13g2_buf_1
+fanout buffers with 0.70 to 0.78 ns of slew. Its capture register sits in the gate walker's domain,
+which the clock ECO had moved by two stages. Commit b2ae67f adds a second round after the
 first, in both revisions (revision A: 6_9_eco, with the SRAM output round now 6_10_eco; revision
 B: 7_5_eco, SRAM outputs 7_6_eco). The run went on from 6_8_eco with it, and revision B, whose
 build had reached its strip stage, was started again from the new revision A.
@@ -164,7 +164,7 @@ The strip change on this revision A (scripts/check_strip.tcl on revision B's fin
 west, north, east and notch pin, the 11 macros and the 27 clock gates are unchanged against revision A.
 
 Sign-off, ``SIGNOFF_ARGS=--record make signoff-a`` (01:23 to 01:59 UTC) and ``make signoff-b``
-(from 02:26 UTC) in the run's clone, with the run's views committed there:
+(02:26 to 02:58 UTC) in the run's clone, with the run's views committed there:
 
 .. list-table::
    :header-rows: 1
@@ -178,22 +178,22 @@ Sign-off, ``SIGNOFF_ARGS=--record make signoff-a`` (01:23 to 01:59 UTC) and ``ma
      - SIGNOFF PASS, own checks 10 of 10
      - SIGNOFF PASS (30 passed), own checks 10 of 10
      - SIGNOFF OPEN (pin order), own checks 6 of 6
-     - not yet read (sign-off still running)
+     - SIGNOFF OPEN (30 passed; open: frozen, the pin-order row), own checks 6 of 6
    * - Setup, slow, func / shift (ns), TNS
      - +0.412 / +0.971, 0
      - +0.280 / +0.902, 0
      - +0.360 / +0.821, 0
-     - not yet read (sign-off still running)
+     - +0.381 / +0.804, 0
    * - Hold, fast, shift / func (ns)
      - +0.051 / +0.081
      - +0.031 / +0.031
      - +0.067 / +0.075
-     - not yet read (sign-off still running)
+     - +0.066 / +0.066
    * - power_mw / clock_power_mw (typical, locked workload)
      - 72.43 / 23.06
      - 66.45 / 17.20
      - 72.79 / not in its record
-     - not yet read (sign-off still running)
+     - 66.84 / 17.46
    * - Utilization
      - 51.50%
      - 50.94%
@@ -203,14 +203,23 @@ Sign-off, ``SIGNOFF_ARGS=--record make signoff-a`` (01:23 to 01:59 UTC) and ``ma
      - 0.352% (4.22 mV)
      - 0.47% (5.63 mV)
      - 0.350% (4.20 mV)
-     - not yet read (sign-off still running)
+     - 0.47% (5.69 mV)
    * - Sign-off's clock_skew_ns / port_skew_ns
      - 0.480 / 0.290
      - 0.374 / 0.196
      - not in its record
-     - not yet read (sign-off still running)
+     - 0.419 / 0.180
 
-not yet read (sign-off still running)
+The ``frozen`` item ``pin_order`` read the same four notch pins as moved, as in release 1.0
+(signoff/pending, a 'tool:' row, renewed), while its ``pins`` item found every pin's shape unchanged
+and scripts/check_strip.tcl passed::
+
+    OPEN  frozen       4 of 5 items passed, 278 s
+            fail pin_order: 4 changes: voxel_tdata[0] (was bottom edge after scan_out[7], is bottom edge after voxel_tvalid), ...
+    SIGNOFF OPEN scan_converter_strip (not signed off): 30 passed; open: frozen; not applicable: levels, faults, record
+    scan_converter_strip: 6 passed, 0 failed
+
+The run's revision B sign-off ended at 02:58 UTC.
 
 What was not done: the run is not a clean build, so release 1.1 is not named from it; its views are
 committed (commit 27dfeca) for one clean ``make -j2 signoff`` to reproduce. No ``--release`` run was

@@ -156,9 +156,9 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
    * - clock_eco
      - the clock ECO and ECO-round fixes on run clock_network's routed revision A (clock-tree stage
        rebuilt byte for byte), then revision B, views and sign-off of both
-     - +0.280 (A), not yet read (B)
+     - +0.280 (A), +0.381 (B)
      - 0 (A, B)
-     - +0.031 (A), not yet read (B)
+     - +0.031 (A), +0.066 (B)
      - 0 (A), 0 (B's strip stage)
      - 0 (A, B)
      - 1.28 (50.94%, A), 1.29 (54.99%, B)

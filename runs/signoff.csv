@@ -1,29 +1,29 @@
 name,figure,value
 scan_converter,bench_voxel_rate_mvps,128.63
-scan_converter,cell_area_um2,1.29887e+06
+scan_converter,cell_area_um2,1.2849e+06
 scan_converter,core_area_um2,4.30207e+06
 scan_converter,die_area_um2,4.30207e+06
 scan_converter,excepted_endpoints,1612
 scan_converter,exceptions,13
-scan_converter,hold_slack_ns,0.050674
+scan_converter,hold_slack_ns,0.031191
 scan_converter,max_delays_ns,13.234
 scan_converter,period_ns,7.352
-scan_converter,power_mw,72.4256
-scan_converter,setup_slack_ns,0.411643
+scan_converter,power_mw,66.4541
+scan_converter,setup_slack_ns,0.280195
 scan_converter,synth_cells,59988
 scan_converter,timed_endpoints,46164
-scan_converter,wire_length_um,4.13989e+06
+scan_converter,wire_length_um,4.13137e+06
 scan_converter_strip,bench_voxel_rate_mvps,128.63
-scan_converter_strip,cell_area_um2,1.30045e+06
+scan_converter_strip,cell_area_um2,1.28932e+06
 scan_converter_strip,core_area_um2,4.12466e+06
 scan_converter_strip,die_area_um2,4.12466e+06
 scan_converter_strip,excepted_endpoints,1612
 scan_converter_strip,exceptions,13
-scan_converter_strip,hold_slack_ns,0.066862
+scan_converter_strip,hold_slack_ns,0.065757
 scan_converter_strip,max_delays_ns,13.234
 scan_converter_strip,period_ns,7.352
-scan_converter_strip,power_mw,72.7874
-scan_converter_strip,setup_slack_ns,0.360448
-scan_converter_strip,synth_cells,73292
+scan_converter_strip,power_mw,66.837
+scan_converter_strip,setup_slack_ns,0.380666
+scan_converter_strip,synth_cells,73486
 scan_converter_strip,timed_endpoints,46164
-scan_converter_strip,wire_length_um,4.16538e+06
+scan_converter_strip,wire_length_um,4.15216e+06

@@ -71,15 +71,15 @@ that run has not been made.
 | clk_core skew, slow / typical / fast | 0.510 / 0.321 / 0.215 ns | at most 0.45 ns slow | 0.390 / 0.254 / 0.181 ns | 0.439 / 0.270 / 0.191 ns |
 | SRAM clock lead, slow / typical / fast | 1.831 / 1.112 / 0.729 ns | 0.9 to 1.83 ns slow, at least 0.35 ns fast | 1.607 / 0.976 / 0.635 ns | 1.732 / 1.055 / 0.689 ns |
 | Worst clock-tree pin slew, slow / typical / fast | 138.7 / 93.1 / 64.0 ps | at most 150 ps | 148.9 / 106.9 / 92.6 ps | 139.9 / 98.2 / 88.2 ps |
-| Sign-off's clock_power_mw (typical, locked workload) | 23.06 mW | at most 20.0 mW | 17.20 mW | not yet read (sign-off still running) |
-| Sign-off's power_mw | 72.43 mW | at most 69.5 mW | 66.45 mW | not yet read (sign-off still running) |
+| Sign-off's clock_power_mw (typical, locked workload) | 23.06 mW | at most 20.0 mW | 17.20 mW | 17.46 mW |
+| Sign-off's power_mw | 72.43 mW | at most 69.5 mW | 66.45 mW | 66.84 mW |
 | Delay stages for balance | about 660 | aim fewer than 100 | 188: clk_core 93 (54 domain, 39 leaf) at the clock-tree stage and 86 (12 domain, 74 leaf) from the clock ECO; clk_ring 9 | 230: as A, and 42 (8 domain, 34 leaf) from its own clock ECO |
 | Clock buffers, per clock (no inverters) | not reported | reported | clk_core 3,286 (306 sg13g2_buf_1, 1,776 buf_2, 1,046 buf_4, 114 buf_8, 44 buf_16); clk_ring 193 | clk_core 3,329 (305, 1,804, 1,056, 119, 45); clk_ring 193 |
-| Setup, func / shift | +0.412 / +0.971 ns, TNS 0 | slack >= 0 | +0.280 / +0.902 ns, TNS 0 | not yet read (sign-off still running) |
-| Hold (fast), shift / func | +0.051 / +0.081 ns | slack >= 0 | +0.031 / +0.031 ns | not yet read (sign-off still running) |
+| Setup, func / shift | +0.412 / +0.971 ns, TNS 0 | slack >= 0 | +0.280 / +0.902 ns, TNS 0 | +0.381 / +0.804 ns, TNS 0 |
+| Hold (fast), shift / func | +0.051 / +0.081 ns | slack >= 0 | +0.031 / +0.031 ns | +0.066 / +0.066 ns |
 | Utilization | 51.50% | 52% (A), 56% (B) | 50.94% | 54.99% |
 | Moved share of the strip change, without / with fill | (B) 1.17% / 61.53% | both at most 20% | | 1.17% (864 of 73,702) / 7.50% (14,291 of 190,545) |
-| Sign-off and own checks | SIGNOFF PASS, 10 of 10 | SIGNOFF PASS | SIGNOFF PASS (30 passed), own checks 10 of 10 | not yet read (sign-off still running) |
+| Sign-off and own checks | SIGNOFF PASS, 10 of 10 | SIGNOFF PASS | SIGNOFF PASS (30 passed), own checks 10 of 10 | SIGNOFF OPEN (30 passed, open only the pin-order 'tool:' row, retried), own checks 6 of 6 |
 
 Two of the release's aims are missed, each after the attempts that runs/clock_network.rst and runs/clock_eco.rst
 record. The latest `clk_core` register arrives 3.414 ns after the port in revision A, against 3.0 ns. Four structures
@@ -96,7 +96,7 @@ double width and spacing is given up, since the ECO rounds' detailed router brok
 ## Targets and results
 
 Figures come from `signoff run signoff/scan_converter.toml --record` and `signoff run
-signoff/scan_converter_strip.toml --record` (runs/signoff.csv) and the project's own scripts on the final databases of
+signoff/scan_converter_strip.toml --record` (runs/signoff.csv held them until run `clock_eco`'s were recorded) and the project's own scripts on the final databases of
 run `release_1_0`, started at commit 918de5f and signed at commits be20e4b (A) and f259181 (B), which differ only in
 the Makefile's `release` target (runs/release_1_0.rst says which commits came into the run's checkout and when). The
 SRAMs are timed by the kit's Liberty views at every corner.
