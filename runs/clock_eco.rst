@@ -221,10 +221,22 @@ and scripts/check_strip.tcl passed::
 
 The run's revision B sign-off ended at 02:58 UTC.
 
+The final databases of both revisions (``make picture-final`` and ``make picture-strip``):
+
+.. image:: clock_eco.png
+.. image:: clock_eco_strip.png
+
 What was not done: the run is not a clean build, so release 1.1 is not named from it; its views are
 committed (commit 27dfeca) for one clean ``make -j2 signoff`` to reproduce. No ``--release`` run was
-made. Four pairs of files share repeated code that a later change can fold into procs: the
+made. Two pieces of code are repeated, and a later change can fold each into a proc: the
 unchanged-input copy at the start of flow/eco.tcl, flow/eco_clock.tcl, flow/eco_clock_repeaters.tcl
 and flow/eco_macro_pins.tcl, and the legalization and reroute of new cells at the end of
 flow/eco_clock.tcl and flow/eco_clock_repeaters.tcl. Folding them now would have changed the inputs
 of every ECO stage and needed the run again.
+
+Weaknesses: revision A's worst clock pin (148.9 ps, the trunk's first buffer behind the port) and
+revision B's skew (0.439 ns against the 0.45 ns target) have little margin, so a small change of the
+flow can cross either. Four of the run's ECO rounds stopped their repair on extracted wires at
+RSZ-0074 and went on with placement's estimate, and the round after the clock ECO is where that
+cost setup. The repeater stage measures halfway along an L round the notch's corner only, which is
+the one obstacle such nets have met so far.
