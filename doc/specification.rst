@@ -435,7 +435,11 @@ move against each other by up to 0.2 ns, so the skew reads about 0.6 ns. A clock
 database (flow/eco_clock.tcl) therefore moves each domain by whole sg13g2_buf_2 stages in front of
 its top buffer, on the extracted arrivals, until the domains end within a stage of the latest, and
 gives a stage to each leaf buffer whose registers all arrive more than 0.40 ns ahead of the latest.
-In revision A this takes 86 stages (run record *Clock ECO fixes: run clock_eco*).
+In revision A this takes 86 stages (run record *Clock ECO fixes: run clock_eco*). Before the last
+ECO round, a clock net whose sg13g2_buf_16 driver still leaves a load over 145 ps gets an sg13g2_buf_8
+halfway to that load (flow/eco_clock_repeaters.tcl), since the rounds cannot size that driver
+further. One net of revision B needs it, the level-7 net of the elevation CORDIC's tree round the
+notch's corner.
 
 Note that a gate gets its clock at its tap, about 2 ns ahead of its registers at the slow corner, so
 the logic that sets its enable has that much less of the period. The enables are timed by the
