@@ -227,7 +227,10 @@ The final databases of both revisions (``make picture-final`` and ``make picture
 .. image:: clock_eco_strip.png
 
 What was not done: the run is not a clean build, so release 1.1 is not named from it; its views are
-committed (commit 27dfeca) for one clean ``make -j2 signoff`` to reproduce. No ``--release`` run was
+committed (commit 27dfeca) for one clean ``make -j2 signoff`` to reproduce. A fresh clone at commit
+8bbac15, built by .ci/run (5 passed, 0 failed, 03:06 to 03:25 UTC), wrote 1_synth.v, 2_floorplan.odb,
+3_pdn.odb and 4_place.odb byte for byte equal to those that the run took over from run
+clock_network; the stages after placement were not built from clean. No ``--release`` run was
 made. Two pieces of code are repeated, and a later change can fold each into a proc: the
 unchanged-input copy at the start of flow/eco.tcl, flow/eco_clock.tcl, flow/eco_clock_repeaters.tcl
 and flow/eco_macro_pins.tcl, and the legalization and reroute of new cells at the end of
