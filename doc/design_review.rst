@@ -22,8 +22,9 @@ SR-1 remains open.
 The clock network of release 1.1 went through a review of the same kind, by one reviewer who read
 the requirements and the plan's clock network section against the budgets, with release 1.0's run
 records for figures. Its findings are CR-1 to CR-3. The fixes are in the flow. Run clock_network
-built revision A with them and took it through sign-off, and run clock_eco, with the flow's later
-fixes, built both revisions and took them through sign-off.
+built revision A with them and took it through sign-off, run clock_eco, with the flow's later
+fixes, built both revisions and took them through sign-off, and run signoff_1_1, the one clean
+``make signoff`` of both revisions for release 1.1, rebuilt them from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +208,7 @@ fixes, built both revisions and took them through sign-off.
      - high
      - Only the nine ``clk_core`` gates take the trunk's taps. The ``clk_ring`` gates stay on
        ``clk_ring``'s own network from the south pin, and stages and loads are counted per clock.
-     - clock_eco (revision A): sign-off's equiv, rtl and crossings pass, and
+     - signoff_1_1 (revision A): sign-off's equiv, rtl and crossings pass, and
        scripts/clock_tree.tcl counts 3,286 clock buffers on clk_core and 193 on clk_ring
    * - CR-2
      - An SRAM clock taken from the same tap as its registers leads them by only the register side's
@@ -218,7 +219,7 @@ fixes, built both revisions and took them through sign-off.
      - The SRAMs' branches leave the port ahead of the register trunk, which gets sg13g2_buf_16
        stages after the port only where placement's estimate shows a lead under 1.0 ns (slow) or
        0.42 ns (fast).
-     - clock_eco (revision A): SRAM lead 1.607 / 0.976 / 0.635 ns (slow / typical / fast,
+     - signoff_1_1 (revision A): SRAM lead 1.607 / 0.976 / 0.635 ns (slow / typical / fast,
        scripts/clock_tree.tcl), no lead stage needed; sign-off's hold passes at every corner
    * - CR-3
      - Leaves sized to 150 ps on placement's estimate read up to 15 ps more once extracted, and the
@@ -227,5 +228,5 @@ fixes, built both revisions and took them through sign-off.
      - medium
      - Every tree buffer is the smallest that gives at most 130 ps on placement's estimate at the
        slow corner, and the clock power target is 20.0 mW (block 69.5 mW).
-     - clock_eco (revision A): sign-off's clock_power_mw 17.20 and power_mw 66.45; slew of
+     - signoff_1_1 (revision A): sign-off's clock_power_mw 17.20 and power_mw 66.45; slew of
        scripts/clock_tree.tcl 148.9 / 106.9 / 92.6 ps (slow / typical / fast), no pin over 150 ps

@@ -122,7 +122,7 @@ Clocks
 
 The block has its own clock trees from the two clock pins. The top balances its registers against
 the clock arrival at the block's registers, which the table gives for each corner as measured on
-the final databases with extracted parasitics (run clock_eco, scripts/clock_tree.tcl). The Liberty
+the final databases with extracted parasitics (run signoff_1_1 of release 1.1, scripts/clock_tree.tcl). The Liberty
 timing models hold the same latencies in their arcs. The two clocks need no phase relation, and
 both must run while either reset is asserted.
 
@@ -255,8 +255,9 @@ at least 5 um apart (the kit's TM2.bR), as this arrangement does, and so must an
 line wider than 5 um that runs beside them for over 50 um, rings included.
 
 Fed only at those crossings (294 points a net, scripts/power_sources.py), the block's static drop
-with the workload's activity is 2.02 mV (0.169%) on VDD and 4.22 mV (0.352%) on VSS on revision A
-(run release_1_0, sign-off's ``ir``), within its 3% share, and 1.99 mV (0.166%) on VDD and 4.20 mV (0.350%) on VSS on revision B. The top's own drop
+with the workload's activity is 1.79 mV (0.15%) on VDD and 5.63 mV (0.47%) on VSS on revision A
+(run signoff_1_1, sign-off's ``ir``), within its 3% share, and 1.79 mV (0.15%) on VDD and 5.69 mV
+(0.47%) on VSS on revision B. The top's own drop
 to the crossings adds to this, so the top's grid must keep the sum within the chip's budget.
 
 What the top provides

@@ -163,6 +163,16 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - 0 (A, B)
      - 1.28 (50.94%, A), 1.29 (54.99%, B)
      - clock_eco.rst
+   * - signoff_1_1
+     - release 1.1: one clean ``make -j2 signoff`` of both revisions at commit 610f1c3, views,
+       sign-off with ``--record`` and the release bars
+     - +0.280 (A), +0.381 (B)
+     - 0 (A, B)
+     - +0.031 (A), +0.066 (B)
+     - 0 (A), 0 (B's strip stage)
+     - 0 (A, B)
+     - 1.28 (50.94%, A), 1.29 (54.99%, B)
+     - signoff_1_1.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two
