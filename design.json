@@ -5,6 +5,7 @@
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
     "rtl/clock_gate.sv",
+    "rtl/revision_cell.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/sram_1p_256x32.sv",
     "rtl/sram_1p_64x64.sv",
@@ -69,7 +70,8 @@
       "+test=min_reset +seed=4",
       "+test=ring_protocol +seed=5",
       "+test=backpressure +seed=6 +case=edges",
-      "+test=random_tiles +seed=7"
+      "+test=random_tiles +seed=7",
+      "+test=header_tlast +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

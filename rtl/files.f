@@ -2,6 +2,7 @@ rtl/scan_converter_pkg.sv
 rtl/synchronizer.sv
 rtl/reset_synchronizer.sv
 rtl/clock_gate.sv
+rtl/revision_cell.sv
 rtl/sram_2p_256x32.sv
 rtl/sram_1p_256x32.sv
 rtl/sram_1p_64x64.sv

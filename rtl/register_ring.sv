@@ -210,10 +210,21 @@ module register_ring
 
   assign table_data = table_data_q;
 
+  // metal stepping, one revision cell a bit
+  logic [7:0] metal_stepping;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_stepping
+    revision_cell #(
+      .VALUE (METAL_STEPPING[bit_index])
+    ) u_revision_cell (
+      .value (metal_stepping[bit_index])
+    );
+  end
+
   // read data
   always_comb begin
     case (packet_address)
-      ADDRESS_ID:                    read_word = RESET_ID;
+      ADDRESS_ID:                    read_word = {DEVICE_CODE, BASE_STEPPING, metal_stepping};
       ADDRESS_PENALTY,
       ADDRESS_BRICK_SHAPE,
       ADDRESS_VOLUME_BRICKS,

@@ -34,7 +34,11 @@ package scan_converter_pkg;
   localparam logic [7:0] ADDRESS_SET_LAST = ADDRESS_RANGE_SCALE;
 
   // register reset values
-  localparam logic [31:0] RESET_ID = 32'h5343_0001;
+  // ID fields. Each bit of the metal stepping picks the cell of its revision cell pair that drives
+  // it, so a metal-only change can alter the stepping; the base stepping needs a new base layer set.
+  localparam logic [15:0] DEVICE_CODE = 16'h5343;
+  localparam logic [7:0] BASE_STEPPING = 8'h00;
+  localparam logic [7:0] METAL_STEPPING = 8'h01;
   localparam logic [31:0] RESET_PENALTY = 32'h0000_0410;
   localparam logic [31:0] RESET_BRICK_SHAPE = 32'h0000_0033;
   localparam logic [31:0] RESET_VOLUME_BRICKS = 32'h0014_1414;
