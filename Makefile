@@ -35,7 +35,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/outline.tcl
 
 # Placement and slow-corner timing
 place: $(BUILD)/4_place.odb
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/stage.tcl flow/load.tcl flow/buffer_chains.tcl flow/scan_chains.tcl flow/report_timing.tcl flow/outline.tcl $(CONSTRAINTS)
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/spares.tcl flow/stage.tcl flow/load.tcl flow/buffer_chains.tcl flow/scan_chains.tcl flow/report_timing.tcl flow/outline.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log
 
 # Clock trees and timing repair at both corners

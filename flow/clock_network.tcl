@@ -224,6 +224,9 @@ proc size_clock_buffers {target} {
   set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   for {set pass 1} {$pass <= 12} {incr pass} {
     estimate_parasitics -placement
+    # The timer's incremental update can keep a swapped buffer's old output slew: in run eco_ready an
+    # sg13g2_buf_16 of clk_ring read 200 ps, its sg13g2_buf_2 value, against 44 ps once recomputed.
+    sta::delays_invalid
     set upsized 0
     set over {}
     foreach net [[ord::get_db_block] getNets] {

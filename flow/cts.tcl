@@ -270,7 +270,7 @@ proc build_clock {clock trunk_path trunk_stages taps branch_stages} {
 # The distribution point lies in the channel of bank pair 3, at the height of the registers' centroid,
 # and the trunk comes to it along the pin's height through the north band. Branches leave it upright
 # first, through the channel, so that none crosses the notch: one to the north band, one to each half
-# of the bank block (a bank channel each), one to the east arm. A stage drives at most 800 um of trunk.
+# of the bank block (a bank channel each), one to the east arm. A trunk stage drives at most 800 um.
 set all_core [register_items $core_clock]
 foreach gate $clock_gates {
   if {[[$gate findITerm CLK] getNet] eq $core_clock} { lappend all_core {*}[register_items [[$gate findITerm GCLK] getNet]] }
@@ -295,7 +295,12 @@ foreach {name x y} [list \
   east [um [expr {($corner_x + $width) / 2}]] [um [expr {($strip_top + $corner_y) / 2}]]] {
   dict set taps $name [list $x $y [list {*}$distribution $distribution_x $y $x $y]]
 }
-set branch_stages [expr {int(ceil([tcl::mathfunc::max {*}[lmap {name tap} $taps { path_length [lindex $tap 2] }]] / double($reach)))}]
+# The buffer at the distribution point drives the first segment of all four branches, so a branch
+# stage drives at most 600 um. At 800 um, the spare flops moved the registers' centroid down by 6 um,
+# the longest branch (to the east tap, 1,594 um) fell to two stages, and that buffer's loads read
+# 145 ps at the slow corner against the 130 ps that the sizes below allow (run eco_ready).
+set branch_reach [um 600]
+set branch_stages [expr {int(ceil([tcl::mathfunc::max {*}[lmap {name tap} $taps { path_length [lindex $tap 2] }]] / double($branch_reach)))}]
 puts [format "clk_core: distribution point (%.1f, %.1f) um, trunk %d stages, branches %d stages" \
   [expr {$distribution_x / $micron}] [expr {$centroid_y / $micron}] $trunk_stages $branch_stages]
 set core_roots [build_clock clk_core $trunk_path $trunk_stages $taps $branch_stages]

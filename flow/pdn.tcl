@@ -43,9 +43,11 @@ pdngen
 # L outline
 # The grid was built on the bounding rectangle. Rails, straps and vias in the notch go, and a rail or
 # strap that crosses a notch edge keeps its parts in the west arm and under the notch. Via stacks and
-# their patches that cross an edge go whole. The inner corner lies on a
-# row edge, so the rail there keeps its full width west of the corner and its lower half east of it,
-# where the cells of the arm's top row still reach it.
+# their patches that cross an edge go whole. The inner corner lies on a row edge, so the VSS rail there
+# keeps its full width west of the corner only. East of it, the top row of the arm under the notch is
+# removed below: with the stacks gone, that row's VSS rail was fed from one stack at its west end, and
+# its clock buffers read a static drop of 0.47% at the far end (run signoff_1_1) against 0.21% once
+# stacks were added there in a trial. Stacks cannot stand on that edge without reaching into the notch.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set notch_x [expr {round($corner_x * $micron)}]
@@ -60,7 +62,7 @@ foreach net_name {VDD VSS} {
         if {[$box xMin] < $notch_x} {
           odb::dbSBox_create $wire $layer [$box xMin] [$box yMin] $notch_x [$box yMax] $type
         }
-        if {[$box yMin] < $notch_y} {
+        if {[$box yMin] < $notch_y && [[$box getTechLayer] getName] ne "Metal1"} {
           odb::dbSBox_create $wire $layer [expr {max([$box xMin], $notch_x)}] [$box yMin] [$box xMax] $notch_y $type
         }
       }
@@ -71,6 +73,16 @@ foreach net_name {VDD VSS} {
 set outline [list 0 0 $width 0 $width $corner_y $corner_x $corner_y $corner_x $height 0 $height]
 initialize_floorplan -site CoreSite -die_area $outline -core_area $outline
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] != $notch_y || [$box xMax] <= $notch_x} continue
+  set site [$row getSite]
+  set sites [expr {($notch_x - [$box xMin]) / [$site getWidth]}]
+  if {$sites > 0} {
+    odb::dbRow_create $block "[$row getName]_west" $site [$box xMin] [$box yMin] [$row getOrient] HORIZONTAL $sites [$site getWidth]
+  }
+  odb::dbRow_destroy $row
+}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

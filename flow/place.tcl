@@ -49,11 +49,18 @@ foreach inst [$block getInsts] {
 set box [$plane_table getBBox]
 odb::dbBlockage_create $block [expr {[$box xMin] - [um $macro_halo]}] 0 [um $width] [expr {[$box yMin] - [um $macro_halo]}]
 
+# Spare-cell islands, fixed before global placement (flow/spares.tcl)
+source [file join [file dirname [info script]] spares.tcl]
+spares::insert
+
 # Global placement
 # The target density sits a little above the core's 52%, so the placer spreads cells evenly between
 # the macros instead of packing them at the channel mouths.
 global_placement -density 0.60 -timing_driven -routability_driven -skip_io
 foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
+
+# Revision cells beside the ring node, fixed and out of the tie repair below
+spares::place_revision_cells
 
 # Clock gate keep-out
 # No clock gate may stand in the south strip that the second revision removes, nor in the row above
@@ -81,14 +88,15 @@ scan::stitch 8 $reports $out
 # the reset pin of every flop without a reset. The resizer does not buffer constant nets, so each of
 # those pins first gets its own tie cell beside it. One tie cell per pin would then take 5% of the
 # cell area (about 11,800 of them), so the ties within each 40 um square are merged in groups of up
-# to 8 pins, the kit's fanout limit, into the tie nearest the group's middle.
+# to 8 pins, the kit's fanout limit, into the tie nearest the group's middle. The spares' ties and the
+# revision cells are dont_touch and stay as they are.
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 set tie_bin [expr {40 * $micron}]
 set tie_bins {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ni {sg13g2_tiehi sg13g2_tielo}} continue
+  if {$master ni {sg13g2_tiehi sg13g2_tielo} || [$inst isDoNotTouch]} continue
   lassign [$inst getLocation] x y
   dict lappend tie_bins [list $master [expr {$x / $tie_bin}] [expr {$y / $tie_bin}]] [list $x $y $inst]
 }
