@@ -13,7 +13,8 @@ export OUT_DIR := $(BUILD)
 .DELETE_ON_ERROR:
 
 .PHONY: test model all synth floorplan pdn place cts groute route eco final gds scan-shift scan-shift-bad four-state four-state-bad utilization utilization-bad signoff picture-final congestion picture check-floorplan check-floorplan-bad early clean \
-  clock-tree clock-tree-bad signoff-a signoff-b strip strip-final strip-gds check-strip check-strip-bad utilization-strip scan-shift-strip clock-tree-strip picture-strip views release
+  clock-tree clock-tree-bad signoff-a signoff-b strip strip-final strip-gds check-strip check-strip-bad utilization-strip scan-shift-strip clock-tree-strip picture-strip views release \
+  eco-rehearsal eco-metal-bad spares spares-bad spares-strip
 
 all: place
 
@@ -204,6 +205,23 @@ check-strip-bad: $(BUILD_STRIP)/final.odb
 	  $(OPENROAD) scripts/check_strip.tcl > $(BUILD_STRIP)/check_strip_bad.log 2>&1
 	grep -q "FAIL .* changed its master, place or orientation" $(BUILD_STRIP)/check_strip_bad.log
 	grep -q "FAIL pin clk_core changed" $(BUILD_STRIP)/check_strip_bad.log
+	grep -q "FAIL spare or stepping cell spare_00_inv_0 differs from revision A" $(BUILD_STRIP)/check_strip_bad.log
+
+# Spare islands and the stepping field of each revision's final database, and a damaged copy that must fail
+spares: $(BUILD)/final.odb
+	CHECK_DB=$(BUILD)/final.odb STEPPING_EXPECT=0x01 $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(BUILD)/check_spares.log
+
+spares-strip: $(BUILD_STRIP)/final.odb
+	CHECK_DB=$(BUILD_STRIP)/final.odb STEPPING_EXPECT=0x01 $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(BUILD_STRIP)/check_spares.log
+
+# The lower island of bank pair 1's channel removed and stepping bits 0 and 1 on one net; the reach
+# limit is lowered so that the reach check fails whatever the damaged layout reads
+spares-bad: $(BUILD)/final.odb
+	! CHECK_DB=$(BUILD)/final.odb STEPPING_EXPECT=0x01 REACH_LIMIT=150 CHECK_DAMAGE=tests/cases/spares_bad/damage.tcl \
+	  $(OPENROAD) scripts/check_spares.tcl > $(BUILD)/check_spares_bad.log 2>&1
+	grep -q "FAIL island .* is missing" $(BUILD)/check_spares_bad.log
+	grep -q "FAIL stepping bit 1: no load on either cell of its pair" $(BUILD)/check_spares_bad.log
+	grep -q "FAIL worst reach .* is above 150 um" $(BUILD)/check_spares_bad.log
 
 utilization-strip: $(BUILD_STRIP)/final.odb
 	CHECK_DB=$(BUILD_STRIP)/final.odb UTILIZATION_LIMIT=56 $(OPENROAD) scripts/utilization.tcl
@@ -219,6 +237,44 @@ picture-strip: $(BUILD_STRIP)/final.png
 $(BUILD_STRIP)/final.png: $(BUILD_STRIP)/final.odb flow/picture.tcl flow/picture.py
 	OUT_DIR=$(BUILD_STRIP) PICTURE_STAGE=final $(OPENROAD) flow/picture.tcl
 	klayout -b -r flow/picture.py -rd boxes=$(BUILD_STRIP)/final_boxes.txt -rd png=$@
+
+# Metal-only ECO rehearsal on revision A's final database, signed off on its own configuration and
+# not part of make signoff. The RTL patch goes into a copy of rtl/, whose synthesis is the reference
+# for equiv, and flow/eco_metal.tcl applies the ECO file.
+ECO_REHEARSAL := build/eco_rehearsal
+ECO_PATCH := tests/cases/eco_rehearsal/rehearsal.patch
+ECO_FILE := tests/cases/eco_rehearsal/rehearsal.eco
+
+eco-rehearsal: $(ECO_REHEARSAL)/synth/1_synth.v $(ECO_REHEARSAL)/final.gds
+	signoff run signoff/scan_converter_rehearsal.toml --out build/signoff/scan_converter_rehearsal
+
+# The patch must apply without fuzz, and the copy's file list names the copied files
+$(ECO_REHEARSAL)/rtl/files.f: $(RTL) rtl/files.f $(ECO_PATCH)
+	rm -rf $(ECO_REHEARSAL)/rtl
+	mkdir -p $(ECO_REHEARSAL)
+	cp -r rtl $(ECO_REHEARSAL)/rtl
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_REHEARSAL) < $(ECO_PATCH)
+	sed -i 's|^rtl/|$(ECO_REHEARSAL)/rtl/|' $@
+
+$(ECO_REHEARSAL)/synth/1_synth.v: $(ECO_REHEARSAL)/rtl/files.f flow/synth.tcl
+	mkdir -p $(ECO_REHEARSAL)/synth
+	OUT_DIR=$(ECO_REHEARSAL)/synth FILE_LIST=$< yosys -q -l $(ECO_REHEARSAL)/synth/1_synth.log -c flow/synth.tcl
+
+# The stage runs flow/final.tcl at its end, so the folder holds the same final files as a revision's
+$(ECO_REHEARSAL)/final.odb: $(BUILD)/final.odb $(ECO_FILE) flow/eco_metal.tcl flow/final.tcl flow/load.tcl flow/bank_routing.tcl $(CONSTRAINTS)
+	mkdir -p $(ECO_REHEARSAL)
+	OUT_DIR=$(ECO_REHEARSAL) ECO_FROM=$(BUILD)/final.odb ECO_FILE=$(ECO_FILE) $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(ECO_REHEARSAL)/eco_metal.log
+
+$(ECO_REHEARSAL)/final.gds: $(ECO_REHEARSAL)/final.odb flow/stream.sh
+	flow/stream.sh $(ECO_REHEARSAL)
+
+# The ECO stage must stop on a line that it cannot read and on a pin that does not exist
+eco-metal-bad: $(BUILD)/final.odb
+	mkdir -p build/eco_bad
+	! OUT_DIR=build/eco_bad ECO_FROM=$(BUILD)/final.odb ECO_FILE=tests/cases/eco_bad/unreadable.eco \
+	  $(OPENROAD) flow/eco_metal.tcl > build/eco_bad/eco_metal.log 2>&1
+	grep -q "unreadable.eco line 2: cannot read" build/eco_bad/eco_metal.log
+	grep -q "unreadable.eco line 3: .* has no pin Z" build/eco_bad/eco_metal.log
 
 # Hand-off views of both revisions: Liberty at each corner (a session each), LEF abstract, pin file and
 # the resolved SDC of each mode; GDS, netlist and SPEF are the final stage's own files

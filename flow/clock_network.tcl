@@ -218,15 +218,24 @@ proc pin_of {iterm} {
   sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Timing of the trees as a new session reads it. After the stage's thousands of edits, the timer's
+# incremental update kept stale slews on placement's estimate: in run eco_ready the sizing below took
+# an sg13g2_buf_2 that drives 154 fF (504 ps in a new session) for one under 130 ps, and a clk_ring
+# sg13g2_buf_16 for one at 200 ps, and the tree was balanced to the slow net (skew 0.83 ns). Each
+# reading therefore rebuilds the timing graph and reads the constraints again before the estimate.
+proc fresh_timing {} {
+  sta::network_changed
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 # Clock buffers driving a net whose load pins see more than target ns of slew are upsized one size a
 # pass, until none is over. Returns the nets still over, with their drivers and slews.
 proc size_clock_buffers {target} {
   set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   for {set pass 1} {$pass <= 12} {incr pass} {
-    estimate_parasitics -placement
-    # The timer's incremental update can keep a swapped buffer's old output slew: in run eco_ready an
-    # sg13g2_buf_16 of clk_ring read 200 ps, its sg13g2_buf_2 value, against 44 ps once recomputed.
-    sta::delays_invalid
+    fresh_timing
     set upsized 0
     set over {}
     foreach net [[ord::get_db_block] getNets] {

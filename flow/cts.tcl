@@ -347,7 +347,7 @@ proc balance {clock roots tolerance} {
   set stages 0
   set stage_delay 0.10
   for {set pass 1} {$pass <= 4} {incr pass} {
-    estimate_parasitics -placement
+    fresh_timing
     set arrivals [domain_arrivals $clock $roots]
     set latest [tcl::mathfunc::max {*}[lmap {domain span} $arrivals { lindex $span 1 }]]
     set delayed 0
@@ -365,7 +365,7 @@ proc balance {clock roots tolerance} {
     incr stages $delayed
     if {$delayed == 0} break
   }
-  estimate_parasitics -placement
+  fresh_timing
   dict for {domain span} [domain_arrivals $clock $roots] {
     puts [format "clock domain %s: %.3f to %.3f ns" $domain {*}$span]
   }
@@ -380,7 +380,7 @@ set ring_balance [balance clk_ring $ring_roots 0.3]
 # buffer of clk_core whose registers all arrive more than 0.38 ns ahead of the clock's latest gets a
 # stage of its own, which brings the skew on placement's estimate under 0.40 ns.
 set leaf_stages 0
-estimate_parasitics -placement
+fresh_timing
 set latest [tcl::mathfunc::max {*}[lmap {domain span} [domain_arrivals clk_core $core_roots] { lindex $span 1 }]]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -429,7 +429,7 @@ proc sram_lead {} {
 }
 set lead_stages 0
 while 1 {
-  estimate_parasitics -placement
+  fresh_timing
   lassign [sram_lead] slow_lead fast_lead
   puts [format "SRAM clock lead: %.3f ns slow, %.3f ns fast, %d register trunk stages" $slow_lead $fast_lead $lead_stages]
   if {($slow_lead >= 1.0 && $fast_lead >= 0.42) || $lead_stages == 8} break
@@ -438,7 +438,7 @@ while 1 {
 legalize_above_strip
 
 # Clock buffers per clock and kind, and the registers' arrivals on placement's estimate
-estimate_parasitics -placement
+fresh_timing
 set kinds {
   *_register_lead_*   lead
   *_balance_*         balance

@@ -35,11 +35,7 @@ set_case_analysis 0 $test_inputs
 puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses, clock pins up to %.1f ps" \
   $setup_slack $hold_slack $slew_misses $cap_misses [expr {$clock_slew * 1000}]]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $cap_misses == 0 && $clock_slew <= 0.14} {
-  puts "eco: nothing to repair, $stage_in written as $stage_out"
-  file copy -force $out/$stage_in.odb $out/$stage_out.odb
-  # file copy keeps the input's date, cut to the second, which make then reads as older than its input
-  exec touch $out/$stage_out.odb
-  exit
+  write_input_unchanged "eco: nothing to repair"
 }
 
 # Places, masters and nets before the edits. The nets count since a removed buffer leaves its loads on

@@ -59,13 +59,7 @@ set latest [tcl::mathfunc::max {*}[lmap {domain span} $domains { lindex $span 1 
 set earliest [tcl::mathfunc::min {*}[lmap {domain span} $domains { lindex $span 0 }]]
 puts [format "eco clock: clk_core registers %.3f to %.3f ns, skew %.3f ns against a target of %.2f" \
   $earliest $latest [expr {$latest - $earliest}] $skew_target]
-if {$latest - $earliest <= $skew_target} {
-  puts "eco clock: within the target, $stage_in written as $stage_out"
-  file copy -force $out/$stage_in.odb $out/$stage_out.odb
-  # file copy keeps the input's date, cut to the second, which make then reads as older than its input
-  exec touch $out/$stage_out.odb
-  exit
-}
+if {$latest - $earliest <= $skew_target} { write_input_unchanged "eco clock: within the target" }
 
 # Each domain's top buffer, below its gate and the gate's buffer where it has a gate, and the balance
 # stages in front of it, nearest first
@@ -169,17 +163,6 @@ foreach leaf $leaves {
 puts "eco clock: $padded leaf buffers given a stage"
 
 # Legalization of the new stages only, and the touched nets routed again
-set new {}
-foreach inst $new_cells { dict set new [$inst getName] 1 }
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED" || [dict exists $new [$inst getName]]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-eco_route $touched $reports $stage_out
+legalize_and_route [lmap inst $new_cells { $inst getName }] $touched $reports $stage_out
 
 write_db $out/$stage_out.odb

@@ -40,11 +40,7 @@ foreach net [$block getNets] {
   lappend slow_nets [list $net $driver $slowest]
 }
 if {[llength $slow_nets] == 0} {
-  puts "eco repeaters: no clock net over [expr {$slew_limit * 1000}] ps behind sg13g2_buf_16, $stage_in written as $stage_out"
-  file copy -force $out/$stage_in.odb $out/$stage_out.odb
-  # file copy keeps the input's date, cut to the second, which make then reads as older than its input
-  exec touch $out/$stage_out.odb
-  exit
+  write_input_unchanged "eco repeaters: no clock net over [expr {$slew_limit * 1000}] ps behind sg13g2_buf_16"
 }
 
 source [file join [file dirname [info script]] bank_routing.tcl]
@@ -103,15 +99,6 @@ foreach item $slow_nets {
 }
 
 # Legalization of the repeaters only, and the touched nets routed again
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $new_cells} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-eco_route $touched $reports $stage_out
+legalize_and_route $new_cells $touched $reports $stage_out
 
 write_db $out/$stage_out.odb

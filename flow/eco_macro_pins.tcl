@@ -27,13 +27,7 @@ foreach line [split $report "\n"] {
 }
 set_case_analysis 0 [get_ports {scan_en scan_in[*]}]
 puts "eco: [dict size $over] SRAM outputs over their capacitance limit"
-if {[dict size $over] == 0} {
-  puts "eco: nothing to repair, $stage_in written as $stage_out"
-  file copy -force $out/$stage_in.odb $out/$stage_out.odb
-  # file copy keeps the input's date, cut to the second, which make then reads as older than its input
-  exec touch $out/$stage_out.odb
-  exit
-}
+if {[dict size $over] == 0} { write_input_unchanged "eco: nothing to repair" }
 
 # A buffer beside each such pin, inside the channel that the pin edge faces
 source [file join [file dirname [info script]] bank_routing.tcl]

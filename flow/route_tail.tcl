@@ -70,3 +70,20 @@ proc eco_route {touched reports stage_out} {
   close_banks
   fill_and_route $stage_out $reports/${stage_out}_drc.rpt
 }
+
+# An ECO stage's new cells (a list of names) are legalized with every other cell locked, and the nets
+# that it touched are routed again
+proc legalize_and_route {new_cells touched reports stage_out} {
+  set new {}
+  foreach name $new_cells { dict set new $name 1 }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED" || [dict exists $new [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  eco_route $touched $reports $stage_out
+}

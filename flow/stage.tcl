@@ -28,3 +28,12 @@ if {[info exists ::env(ECO_IN)]} {
   read_spef -corner slow $out/${stage_in}_slow.spef
   read_spef -corner fast $out/${stage_in}_fast.spef
 }
+
+# An ECO round with nothing to do writes its input as its output and ends the session
+proc write_input_unchanged {reason} {
+  puts "$reason, $::stage_in written as $::stage_out"
+  file copy -force $::out/$::stage_in.odb $::out/$::stage_out.odb
+  # file copy keeps the input's date, cut to the second, which make then reads as older than its input
+  exec touch $::out/$::stage_out.odb
+  exit
+}

@@ -65,6 +65,35 @@ foreach inst [$before getInsts] {
 puts "strip: $macros macros and $gates clock gates compared"
 if {$macros != 11 || $gates == 0} { fail "expected 11 macros and the clock gates" }
 
+# Spare and stepping cells: revision A's base layers hold them, so revision B keeps every one of them
+# with its master, place and orientation, and adds none
+set spares 0
+set stepping 0
+foreach inst [$before getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    incr spares
+  } elseif {[string match *u_revision_cell* $name]} {
+    incr stepping
+  } else continue
+  set other [$after findInst $name]
+  if {$other eq "NULL"} {
+    fail "spare or stepping cell $name is missing"
+    continue
+  }
+  set was [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set now [list [[$other getMaster] getName] {*}[$other getLocation] [$other getOrient]]
+  if {$now ne $was} { fail "spare or stepping cell $name differs from revision A: $was, now $now" }
+}
+foreach inst [$after getInsts] {
+  set name [$inst getName]
+  if {([string match spare_* $name] || [string match *u_revision_cell* $name]) && [$before findInst $name] eq "NULL"} {
+    fail "spare or stepping cell $name was added"
+  }
+}
+puts "strip: $spares spare cells and $stepping stepping cells compared"
+if {$spares == 0 || $stepping != 16} { fail "expected the spare islands and 16 stepping cells in revision A" }
+
 # Pins: west, north, east and notch pins keep their shapes; south pins keep layer, x and size and
 # rise with the edge, so order and spacing stay
 set same 0

@@ -24,6 +24,8 @@ case $revision in
     step floorplan env CHECK_DB=build/scan_converter/final.odb openroad -no_init -exit scripts/check_floorplan.tcl
     step clock_tree make clock-tree
     step clock_tree_bad make clock-tree-bad
+    step spares make spares
+    step spares_bad make spares-bad
     ;;
   scan_converter_strip)
     step strip make check-strip
@@ -31,6 +33,7 @@ case $revision in
     step utilization_strip make utilization-strip
     step scan_shift_strip make scan-shift-strip
     step clock_tree_strip make clock-tree-strip
+    step spares_strip make spares-strip
     ;;
   *)
     echo "unknown revision $revision"
