@@ -26,6 +26,18 @@ built revision A with them and took it through sign-off, run clock_eco, with the
 fixes, built both revisions and took them through sign-off, and run signoff_1_1, the one clean
 ``make signoff`` of both revisions for release 1.1, rebuilt them from a clean checkout.
 
+The spare cells, stepping field and metal-only ECO procedure of release 1.2 went through a review of
+the same kind. One reviewer read the requirements, the plan's section on ECO readiness and the flow
+and sign-off documentation of release 1.1, and looked for failures in operation, at mode changes and
+against the budgets. Its findings are ER-1 to ER-5, each checked against the flow scripts and the
+kit's cell list. The fixes are in the flow, and run eco_ready, the development run of release 1.2,
+covers the rows that name it. The review noted three more points, which went into the plan
+without a row of their own. An island is about 260 um2, so 70 islands cost about 0.75 points of utilization, and the
+budget is the 52% and 56% limits themselves. A spare flop on a gated leaf would give an ECO register
+the wrong enable, so spare flops take ungated leaves. An ECO file taken from the difference against
+a fresh synthesis would list far more than the changed cone, so it is written by hand from the RTL
+change and proved by sign-off's ``equiv`` and ``rtl``.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 34 22
@@ -230,3 +242,45 @@ fixes, built both revisions and took them through sign-off, and run signoff_1_1,
        slow corner, and the clock power target is 20.0 mW (block 69.5 mW).
      - signoff_1_1 (revision A): sign-off's clock_power_mw 17.20 and power_mw 66.45; slew of
        scripts/clock_tree.tcl 148.9 / 106.9 / 92.6 ps (slow / typical / fast), no pin over 150 ps
+   * - ER-1
+     - The plan's spare flops, about 120 sg13g2_dfrbp_1, stop the placement stage's scan stitching
+       ("is not a scan flop"), or fail the floorplan check ("flops without scan") if added later.
+       Their clock pins, tied low, are unclocked register pins, which sign-off's ``constrained``
+       refuses, and joining a used one to a leaf of 8 sinks breaks the fanout limit.
+     - high
+     - Spare flops are sg13g2_sdfrbpq_1, clocked from ungated ``clk_core`` leaves within the
+       clusters of at most 8 sinks, and stitched into the scan chain of their region.
+     - scan shift through every chain of both revisions, the floorplan check on placement and on
+       revision A's final database, sign-off's constrained and electrical (run eco_ready)
+   * - ER-2
+     - An island has 19 gate inputs and 4 flop inputs to tie (D and RESET_B of two flops). With one
+       tie cell of each kind, the tie-low cell drives 21 pins against the fanout limit of 8, and the
+       resizer does not buffer constant nets.
+     - high
+     - Four tie cells an island (three tie-low with 6, 8 and 7 loads, one tie-high with 2), and the
+       tie nets dont_touch and out of the tie repair.
+     - sign-off's electrical, tie loads of scripts/check_spares.tcl (run eco_ready)
+   * - ER-3
+     - ``repair_tie_fanout`` replaces each tie beside its load and deletes the original, and the
+       40 um merge joins bits 7 to 1 of stepping 0x01 onto shared tie-low nets, so a metal ECO on
+       one bit would change every pin on that net. The open partners have no load, and the merge
+       fails on them.
+     - high
+     - The ``revision_cell`` wrapper holds each pair. The 16 cells and 8 bit nets are dont_touch
+       before the tie repair, and the merge skips dont_touch ties.
+     - stepping pairs of scripts/check_spares.tcl. The rehearsal flips bits 0 and 1, and the
+       testbench reads ``ID`` as 0x5343_0002.
+   * - ER-4
+     - Each bank channel is 86 x 703 um (y = 158.76 to 861.59 um), so a cell in its middle lies
+       351 um from an island at either end, and the next channel is 370 um away.
+     - high
+     - Two islands per channel, at one third and two thirds of its height.
+     - worst reach of scripts/check_spares.tcl, at most 250 um, on both revisions (run eco_ready)
+   * - ER-5
+     - The flow's only antenna repair takes out the fill and places diodes, which a metal-only change
+       may not do, and a 200 um net from an island to a gate input is the kind that broke the ratio
+       before (ratios up to 427 against 200 in run first_pass).
+     - high
+     - Two sg13g2_antennanp an island. The metal-only stage checks the antenna ratio on the touched
+       nets, and a ratio is fixed by a change of layer or a spare diode.
+     - sign-off's antenna and frozen base_layers on the rehearsal

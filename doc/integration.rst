@@ -296,9 +296,40 @@ Full scan uses 8 chains, each with its own ``scan_in`` and ``scan_out`` pin. Cha
 clocks. In shift mode ``scan_en`` = 1 and ``test_mode`` = 1, both clocks run at 40 ns, and
 ``test_mode`` lets the reset pins act on the flops directly, without the synchronizers. The clock
 gates pass the clock while ``scan_en`` is 1. The SRAMs are not in the chains, and their BIST pins
-are tied off inside the block. Chain 0 holds 514 flops, chains 1 to 7 hold 1,440 or 1,441 each
-(10,597 in all), and the order comes with each revision's netlist (``scan_chains.txt`` of the
-flow).
+are tied off inside the block. Chain 0 holds 514 flops, chains 1 to 7 hold 1,460 or 1,461 each
+(10,737 in all, the 140 spare flops included), and the order comes with each revision's netlist
+(``scan_chains.txt`` of the flow).
+
+Spare cells and stepping field
+==============================
+
+From release 1.2 both revisions carry 70 islands of spare cells and a metal-programmable stepping
+field in their base layers (see *Scan converter specification*, section "Spare cells and stepping
+field"). They are inside the block's outline and netlist, so the top has nothing to place, connect
+or constrain for them. The spare flops are on ``clk_core`` and on the scan chains like any other
+register.
+
+A late fix to the block is made as a metal-only ECO. It changes wiring on Metal1 to Metal5 inside
+the block only and adds, moves or removes no cell. The pins, the outline, the TopMetal1 supply
+straps and the LEF abstract stay as they are, and so do the top's floorplan and grid. The block's
+GDS, netlist, SPEF and Liberty views are issued again with each ECO, and the top takes them for its
+timing and its own sign-off.
+
+Software identifies the part by ``ID`` (ring address 0x00 of the block's node), whose fields are
+given in *Scan converter ports and registers*, section "Registers". Release 1.2 reads 0x5343_0001:
+device code 0x5343, base stepping 0x00, metal stepping 0x01. A metal-only ECO sets a new metal
+stepping, and only a new base layer set changes the base stepping. Revision B reads the same value as
+revision A, since the strip change keeps the netlist, so software cannot tell the two outlines apart
+by ``ID``.
+
+The Liberty views of both revisions are issued again for release 1.2, with the clock latencies of
+the release's own run in section "Clocks".
+
+Release 1.2 also removes the top row of the east arm under the notch (y = 729.54 to 733.32 um, from
+the inner corner at x = 1760.16 um to about 2508 um), since its VSS rail lies on the notch edge,
+where no via stack can feed it. The block's Metal1 VSS rail therefore no longer reaches east of the
+inner corner along the notch's south edge. The voxel data pins on that edge and the LEF abstract
+are unchanged.
 
 Hand-off
 ========

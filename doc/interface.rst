@@ -452,7 +452,7 @@ Registers are 32 bits. Bits outside the listed fields read as 0.
      - ``ID``
      - RO
      - 0x5343_0001
-     -
+     - [31:16] device code 0x5343, [15:8] base stepping 0x00, [7:0] metal stepping 0x01
    * - 0x01
      - ``PENALTY``
      - RW
@@ -547,6 +547,10 @@ The counters are 32-bit ``clk_core`` counters that wrap, cleared by ``rst_core_n
 refreshed at least every 2 us. ``MISS_COUNT`` counts a miss when the geometry unit finds it, so it
 can run ahead of the voxel port by the pipeline and the FIFO. Once the voxel port is idle, every
 counter is exact.
+
+``ID`` tells software which part it runs on. The base stepping changes only with a new set of base
+layers and the metal stepping with a fix in the metal layers alone, so a part with a metal fix reads
+the device code and base stepping of its base and a new metal stepping.
 
 The reset value of ``RANGE_SCALE`` is the figure for the reset pitches. The exact value of 2^18 / K^2
 is 96,667 (0x0001_799B), which the host writes for a full-precision range.

@@ -18,7 +18,8 @@ converter ports and registers*. This document explains the design behind it and 
 
 The RTL is frozen since the second full pass (run second_pass), and the outline with it (section
 *Outline*). A later RTL change needs a reason from a report, a review finding or a failing test, and
-is recorded with it.
+is recorded with it. Release 1.2 made one such change, the stepping field in ``ID`` (see `Spare
+cells and stepping field`_).
 
 Data flow
 =========
@@ -112,8 +113,8 @@ Units
      - 2,200
    * - Wrappers
      - ``sram_2p_256x32``, ``sram_1p_256x32``, ``sram_1p_64x64``, ``clock_gate``,
-       ``synchronizer``, ``reset_synchronizer``
-     - one kit cell or macro behind one interface each
+       ``synchronizer``, ``reset_synchronizer``, ``revision_cell``
+     - kit cells or a macro behind one interface each
      -
 
 The per-unit figures are the plan's estimates. Synthesis of the whole block gives 60,080 cells
@@ -656,6 +657,19 @@ VDD and VSS straps in pairs 5.62 um apart at a pitch of 78.68 um (seven periods 
 bars), so a pair lies in every bank channel. Sign-off measures the static drop with the workload's
 activity, and the pitch is tightened over the SRAMs if needed.
 
+The grid is built on the bounding box and then cut to the L. Rails and straps keep their parts on
+either side of a notch edge, but a via stack that crosses an edge is removed whole. The inner corner
+lies on a row edge, so the top row of the east arm (y = 729.54 to 733.32 um) has its VSS rail
+centred on the notch's south edge, and a stack there would reach 0.63 um into the notch on
+TopMetal1. In release 1.1 that rail therefore had no stack east of the corner, and about 750 um of
+cells drew their VSS through the one stack at its west end. This gave the release's worst VSS drop,
+0.47% (5.63 mV, run signoff_1_1), at the geometry unit's sg13g2_buf_2 clock buffers near
+x = 2425 um, where VDD read 0.15%. A trial with stacks added on that rail, on copies of release
+1.1's final databases, read 0.21% (revision A) and 0.22% (revision B). Those stacks cannot be drawn
+without reaching into the notch, so the grid script removes the row instead, from the corner at
+x = 1760.16 um to the beam table's halo at about 2508 um (2,830 um2 of sites), and draws no part of
+that rail east of the corner. The rows below it keep their rails and stacks.
+
 Strip change
 ============
 
@@ -695,3 +709,213 @@ reports the share (4.20% in the trial on an earlier revision A, run record *Tria
 change*). Under the banks the strip takes 16 of the ring node's 42 rows, so the cells there crowd
 the rows that are left. The change is proved equivalent to the frozen netlist and signed off again
 with the same limits.
+
+Spare cells and stepping field
+==============================
+
+Release 1.1 could take no logic fix once its base layers were made. All of its cells were in use,
+and ``ID`` was a constant folded into the read logic, so software could not have told a fixed part
+from the first one. Release 1.2 puts spare cells and a metal-programmable stepping field into the
+base layers of both revisions. A late fix is then a change of Metal1 to Metal5 on the release's
+routed database, which needs new metal masks but no new base. The function, pins, macros, outline,
+strip and clock structure are those of release 1.1.
+
+Islands
+-------
+
+The spares stand in 70 islands of 18 cells, with the same content in every island.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 16 48
+
+   * - Cell
+     - Count
+     - Kind in the name
+     - Connection while unused
+   * - sg13g2_nand2_1
+     - 2
+     - ``nand2``
+     - inputs tied low, output open
+   * - sg13g2_nor2_1
+     - 2
+     - ``nor2``
+     - inputs tied low, output open
+   * - sg13g2_inv_1
+     - 2
+     - ``inv``
+     - input tied low, output open
+   * - sg13g2_a21oi_1
+     - 1
+     - ``a21oi``
+     - inputs tied low, output open
+   * - sg13g2_mux2_1
+     - 1
+     - ``mux2``
+     - inputs tied low, output open
+   * - sg13g2_xor2_1
+     - 1
+     - ``xor2``
+     - inputs tied low, output open
+   * - sg13g2_buf_4
+     - 1
+     - ``buf4``
+     - input tied low, output open
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - ``flop``
+     - D low, RESET_B high, clocked from ``clk_core``, SCE from ``scan_en``, on a scan chain
+   * - sg13g2_antennanp
+     - 2
+     - ``antenna``
+     - open
+   * - sg13g2_tielo
+     - 3
+     - ``tielo``
+     - drives ``spare_NN_low_0`` to ``_2``
+   * - sg13g2_tiehi
+     - 1
+     - ``tiehi``
+     - drives ``spare_NN_high_0``
+
+An instance is named ``spare_NN_KIND_K``, with NN the island (00 to 69) and K counting from 0 within
+the kind, for example ``spare_05_nor2_1``. The cells fill two abutting rows 37.44 um wide. The lower
+row holds the two flops with the tie-low and tie-high cells between them, and the upper row the
+gates, the other two tie-low cells and the diodes. An island is 263.1 um2 of cells. The gates cover a
+small change of a few terms, the buffer can drive a net to a distant load, and the mux builds an
+enable in front of a flop's D, since the spare flops sit on ungated leaves (below). The diodes are
+for antenna ratios, because a metal-only change cannot place new ones.
+
+Where the islands stand
+-----------------------
+
+The aim is that every standard cell has a full island within 250 um (Manhattan, to the island's
+centre), so that the wires of a fix stay short enough to time and to keep within the antenna ratio.
+The bounding box is cut into 15 x 7 tiles of 195.55 x 209.52 um, and each tile gets one island at
+the legal two-row spot nearest its centre. A cell lies at most 97.8 + 104.8 = 202.5 um from its
+tile's centre, which leaves about 47 um for the island's offset from the centre. Islands may not
+stand in the strip or the row above it (below y = 64.26 um), in a macro's 5 um halo, in the notch or
+in a full placement blockage (the rows under the plane table), and the grid leaves out the bank
+block, which has islands of its own. A tile with no legal spot gets no island, and 62 islands
+stand on the grid.
+
+The bank channels need their own. A channel is 86 x 703 um between two banks, so with islands only
+above and below the bank block, a cell in the middle of a channel would be 351 um from the nearest,
+and the next channel is 370 um away. Each channel therefore gets two islands, centred across it at
+one third and two thirds of its height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Channel islands (lower-left corner)
+     - Position (um)
+   * - x, pairs 0 to 3
+     - 350.40, 720.48, 1090.08, 1460.16
+   * - y, both islands of a channel
+     - 389.34 and 623.70
+
+Between its two islands a channel cell is at most 117 um along the channel and 43 um across from
+one of them, and the ends of a channel are reached from the grid islands in the north band and in
+the ring node's band below. scripts/check_spares.tcl measures the worst reach on the final database
+of each revision. Revision B keeps every island in place, since the strip holds none, and
+scripts/check_strip.tcl holds every spare and revision cell of revision B in revision A's place.
+
+Ties
+----
+
+An island has 21 pins to tie low (the 19 gate inputs and the two flops' D) and 2 to tie high (the
+flops' RESET_B). The kit's fanout limit is 8, and the resizer does not buffer constant nets, so an
+island has three tie-low cells, with 6, 8 and 7 loads, and one tie-high cell with 2. Every tie net
+stays inside its island.
+
+Spare flops
+-----------
+
+The spare flops are sg13g2_sdfrbpq_1, the scan flop that every register of the design becomes.
+A plain flop would stop the scan stitching and fail the floorplan check, and a flop with its clock
+tied would be an unclocked register, which sign-off's ``constrained`` check refuses. The islands
+connect the spare flops to the ``clk_core`` port net, so the clock-tree stage takes them as sinks of
+the ungated ``clk_core`` domains. Each one lands in a leaf cluster of at most 8 registers within
+120 um like any other register, and the fanout limit holds when an ECO uses it. A spare flop on a
+gated leaf would give an ECO register the enable of unrelated logic, which is why only ungated
+leaves take them. ``scan_en`` drives their SCE, and the scan stitching puts each one into the chain
+of its region, so a flop that an ECO uses is already clocked and scanned. ``clk_ring`` has no spare
+flops.
+
+Fixed cells
+-----------
+
+The islands are placed FIRM before global placement. From then on their gates, ties and diodes and
+the tie nets are dont_touch, so no repair, legalization, tie repair or ECO round moves, resizes,
+removes or rewires them. Note that dont_touch also keeps ``global_connect`` off a cell, so the
+islands' supply pins are connected before it is set. The spare flops are FIRM but not dont_touch,
+because the clock-tree stage reconnects their clock pin to a leaf and hold repair may buffer their
+scan input. scripts/check_spares.tcl holds their master and place instead. Only the metal-only ECO
+stage lifts dont_touch, and only around its own edits.
+
+Budget
+------
+
+The spares have no budget of their own beyond the utilization limits of 52% (revision A) and 56%
+(revision B). The 70 islands take 18,416 um2, which is 0.73 points of revision A's utilization
+(2,522,194 um2 for standard cells) and 0.79 points of revision B's (2,344,789 um2). Added to release
+1.1's final figures of 50.94% and 54.99%, that gives about 51.7% and 55.8%.
+
+Stepping field
+--------------
+
+``ID`` (ring address 0x00) reads 0x5343_0001 as before, now with defined fields: the device code
+0x5343 in bits 31:16, the base stepping 0x00 in bits 15:8 and the metal stepping 0x01 in bits 7:0
+(``DEVICE_CODE``, ``BASE_STEPPING`` and ``METAL_STEPPING`` in the package). The device code and the
+base stepping are constants in the read logic, so the base stepping changes only with a new base
+layer set. Each bit of the metal stepping comes from a ``revision_cell`` in ``register_ring``
+(``g_stepping[0]`` to ``[7]``), which holds an sg13g2_tiehi (``u_high``) and an sg13g2_tielo
+(``u_low``). Synthesis keeps both, the bit's net is on the one that gives its value, and the other's
+output is open. A metal-only ECO moves a bit's net from one cell of its pair to the other. Going
+from 0x01 to 0x02, for example, moves bit 0 from ``u_high`` to ``u_low`` and bit 1 from ``u_low``
+to ``u_high``.
+
+After global placement the 16 cells are placed FIRM in one row, the pairs side by side in bit order
+(tie-high, then tie-low), at the legal spot nearest the centre of the ring node's registers and
+outside the strip and the row above it. In run eco_ready the row starts at about (2522, 386) um, and
+the ring node's centre is at (2538, 390) um. The cells and the 8 bit nets are dont_touch before the
+placement stage's tie repair, and the 40 um merge of tie cells skips dont_touch ties. Without this,
+``repair_tie_fanout`` would put a new tie beside each bit's load and the merge would join bits 7 to 1
+onto shared tie-low nets, so that a metal change of one bit would change every bit on its net.
+
+Sign-off of the spares
+----------------------
+
+Sign-off's ``equiv``, ``rtl``, ``structure`` and ``constrained`` checks need no listed exception for
+the spares. Their outputs drive nothing, so they add no compared output. The spare flops are
+registers whose outputs reach only the next scan input, which functional mode holds off through
+``scan_en`` (the ``[[inserted]]`` entry already holds ``scan_en`` = 0), and their clock pins are on
+``clk_core``. The revision cells are in the RTL and in the synthesized netlist, so ``equiv`` and
+``rtl`` compare them like any other cell. The check that this holds is sign-off's ``equiv``,
+``rtl``, ``structure`` and ``constrained`` on run eco_ready.
+
+Metal-only ECO
+--------------
+
+A late fix starts as a patch to the RTL. The ECO file is written by hand from it, as a few
+connection changes on the nets of the released netlist that name spare pins and nets, because a
+fresh synthesis maps far more than the changed cone. Its lines are ``net NAME`` (a new net),
+``connect INST/PIN NET``, ``connect INST/PIN pin:INST2/PIN2`` (join the other pin's net),
+``disconnect INST/PIN`` and comments starting with ``#``.
+
+flow/eco_metal.tcl applies the file to a release's final database. It lifts dont_touch only around
+each edit, takes up and routes again only the touched nets, on Metal1 to Metal5 with the fill in
+place, and checks the antenna ratio on them. It adds, removes, moves, resizes and swaps no instance,
+fill included, and checks that itself, since sign-off's ``frozen`` item ``base_layers`` compares
+them. A timing or antenna miss can therefore be fixed only by a change of layer or with spare cells.
+An antenna violation, for example, is mended by connecting a spare diode to the net in the ECO
+file. The stage then writes the final database, DEF, netlist and reports, and the GDS and views
+follow as for a release. Note that the detailed router may still rework wires next to a touched
+net, so the antenna check of the whole block in the final stage must pass as well.
+
+The ECO is proved by a sign-off configuration of its own with the same limits: ``equiv`` against
+the patched RTL's synthesis, ``rtl`` against the patched RTL, ``frozen`` with ``base_layers``,
+``pins`` and ``outline`` against the release's final database, the testbench with the changed
+behaviour, and every other check as for a release. ``make eco-rehearsal`` runs the whole procedure
+once on revision A with a sample change that is not part of any release.
