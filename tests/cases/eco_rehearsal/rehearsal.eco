@@ -45,3 +45,8 @@ connect spare_36_nor2_0/Y eco_framing_n
 connect spare_36_inv_0/A eco_framing_n
 connect spare_36_inv_0/Y eco_framing_d
 connect u_beam_input.framing_error$_DFF_PN0_/D eco_framing_d
+
+# Antenna diodes at the OR's inputs, whose nets now reach island 36 from islands 38 and near
+# (2005, 722) um (both broke the antenna ratio in a trial of this file on the routed database)
+connect spare_36_antenna_0/A eco_header_last_q_east
+connect spare_36_antenna_1/A pin:spare_36_nor2_0/A

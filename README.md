@@ -151,6 +151,7 @@ uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and P
     make strip-gds          # revision B from revision A's final database (build/scan_converter_strip/)
     make views              # LEF, Liberty (slow, typ, fast), pin file and SDC of both revisions
     make -j2 signoff        # all of it, then both sign-off runs and the project's own checks
+    make eco-rehearsal      # the metal-only ECO rehearsal on revision A's final database and its sign-off
     make release            # after it: signoff run --release on both revisions
     make check-floorplan    # floorplan and scan targets on the placed database
     make model              # regenerate tests/cases from the reference model
@@ -172,6 +173,11 @@ check is seen to fail on a bad input in the same run.
 | Utilization of the routed database: 52% (A), 56% (B) | scripts/utilization.tcl | a 40% limit |
 | Floorplan and scan targets on the routed database (A) | scripts/check_floorplan.tcl | a damaged placed copy (CI) |
 | Clock trees at three corners, both modes: slew at every tree pin, skew, insertion, SRAM lead | scripts/clock_tree.tcl | a 50 ps slew limit |
-| Strip change: depth and share, moved share, macros, clock gates and pins against revision A | scripts/check_strip.tcl | a moved clock gate and pin |
+| Strip change: depth and share, moved share, macros, clock gates, pins, spare and revision cells against revision A | scripts/check_strip.tcl | a moved clock gate, pin and spare cell |
+| Spare islands and stepping field (both revisions): islands, cells per kind, area, tie loads, clocks and chains of the spare flops, worst reach, stepping value | scripts/check_spares.tcl | an island removed and two stepping bits on one net |
+
+The metal-only ECO stage (flow/eco_metal.tcl) stops on an ECO file that it cannot read (`make eco-metal-bad`,
+tests/cases/eco_bad/unreadable.eco), and `make eco-rehearsal` runs it and its own sign-off; neither is part of
+`make signoff`.
 
 The build folder `build/` is not part of the repository, and `make` rebuilds every result from the committed files.
