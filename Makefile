@@ -260,10 +260,16 @@ $(ECO_REHEARSAL)/synth/1_synth.v: $(ECO_REHEARSAL)/rtl/files.f flow/synth.tcl
 	mkdir -p $(ECO_REHEARSAL)/synth
 	OUT_DIR=$(ECO_REHEARSAL)/synth FILE_LIST=$< yosys -q -l $(ECO_REHEARSAL)/synth/1_synth.log -c flow/synth.tcl
 
-# The stage runs flow/final.tcl at its end, so the folder holds the same final files as a revision's
-$(ECO_REHEARSAL)/final.odb: $(BUILD)/final.odb $(ECO_FILE) flow/eco_metal.tcl flow/final.tcl flow/load.tcl flow/bank_routing.tcl $(CONSTRAINTS)
+# The stage writes eco_metal.odb, and the release's final stage makes the same final files from it as
+# a revision's; the router may rework nets beside the touched ones, so the whole block's antenna
+# report must be empty as well
+$(ECO_REHEARSAL)/eco_metal.odb: $(BUILD)/final.odb $(ECO_FILE) flow/eco_metal.tcl flow/load.tcl flow/bank_routing.tcl $(CONSTRAINTS)
 	mkdir -p $(ECO_REHEARSAL)
 	OUT_DIR=$(ECO_REHEARSAL) ECO_FROM=$(BUILD)/final.odb ECO_FILE=$(ECO_FILE) $(OPENROAD) flow/eco_metal.tcl 2>&1 | tee $(ECO_REHEARSAL)/eco_metal.log
+
+$(ECO_REHEARSAL)/final.odb: $(ECO_REHEARSAL)/eco_metal.odb flow/final.tcl $(CONSTRAINTS)
+	OUT_DIR=$(ECO_REHEARSAL) FINAL_IN=eco_metal $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_REHEARSAL)/final.log
+	test ! -s $(ECO_REHEARSAL)/reports/final_antenna.rpt || { echo "antenna violations in $(ECO_REHEARSAL)/reports/final_antenna.rpt"; rm -f $@; exit 1; }
 
 $(ECO_REHEARSAL)/final.gds: $(ECO_REHEARSAL)/final.odb flow/stream.sh
 	flow/stream.sh $(ECO_REHEARSAL)

@@ -251,21 +251,7 @@ if {$changes} { error "eco: $changes instances differ from $from, which a metal-
 
 write_db $out/eco_metal.odb
 
-# Final database, DEF, netlist, parasitics and timing reports by the release's own final stage, in a
-# session of its own since extraction alters the wires that it reads. The router may also rework
-# nets next to the touched ones, so the final stage's antenna check of the whole block must come out
-# clean too.
-set ::env(FINAL_IN) eco_metal
-if {[catch {exec openroad -no_init -exit [file join [file dirname [info script]] final.tcl] >& $out/final.log}]} {
-  error "eco: flow/final.tcl failed, see $out/final.log"
-}
-if {[file size $reports/final_antenna.rpt]} { error "eco: antenna violations in $reports/final_antenna.rpt" }
-read_spef -corner slow $out/final_slow.spef
-read_spef -corner fast $out/final_fast.spef
-set setup_after [sta::worst_slack -max -corner slow]
-set hold_after [sta::worst_slack -min -corner fast]
-
-# Summary
+# Summary; the final stage (flow/final.tcl, run next by make) reports the timing after the change
 set summary [open $reports/eco_metal.rpt w]
 puts $summary "ECO file $eco_file on $from"
 puts $summary "[llength $changed] pins changed"
@@ -276,9 +262,7 @@ dict for {name net} $touched {
 }
 puts $summary "[llength $removed_nets] nets removed, since no pin was left on them"
 foreach name $removed_nets { puts $summary "  $name" }
-puts $summary "worst slack, func mode, extracted parasitics (ns):"
-puts $summary [format "  %-18s %8s %8s" "" before after]
-puts $summary [format "  %-18s %8.3f %8.3f" "setup, slow corner" $setup_before $setup_after]
-puts $summary [format "  %-18s %8.3f %8.3f" "hold, fast corner" $hold_before $hold_after]
+puts $summary [format "worst slack before the change, func mode, extracted parasitics: setup %.3f ns (slow), hold %.3f ns (fast)" \
+  $setup_before $hold_before]
 close $summary
 puts [exec cat $reports/eco_metal.rpt]
