@@ -104,11 +104,20 @@ $(eval $(call eco_round,$(BUILD),6_7_clock,6_8_eco,30,0.3))
 $(eval $(call eco_repeater_round,$(BUILD),6_8_eco,6_9_repeat))
 $(eval $(call eco_round,$(BUILD),6_9_repeat,6_10_eco,30,0.3))
 $(eval $(call eco_pins_round,$(BUILD),6_10_eco,6_11_eco))
+# A buffer beside the driver of the slowest net on each path that still fails setup, whose wire the
+# rounds' repair cannot buffer on extracted parasitics (flow/eco_long_wires.tcl); in run eco_ready
+# one such path stayed at -0.155 ns through five rounds and read +0.41 ns with it
+define eco_wires_round
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_long_wires.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
+	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
+	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_long_wires.tcl 2>&1 | tee $(1)/$(3).log
+endef
+$(eval $(call eco_wires_round,$(BUILD),6_11_eco,6_12_wires))
 
 # Final database, DEF, netlist and timing on extracted parasitics
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/6_11_eco.odb flow/final.tcl $(CONSTRAINTS)
-	FINAL_IN=6_11_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
+$(BUILD)/final.odb: $(BUILD)/6_12_wires.odb flow/final.tcl $(CONSTRAINTS)
+	FINAL_IN=6_12_wires $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 # GDS
 gds: $(BUILD)/final.gds
@@ -187,10 +196,11 @@ $(eval $(call eco_round,$(BUILD_STRIP),7_3_clock,7_4_eco,30,0.3))
 $(eval $(call eco_repeater_round,$(BUILD_STRIP),7_4_eco,7_5_repeat))
 $(eval $(call eco_round,$(BUILD_STRIP),7_5_repeat,7_6_eco,30,0.3))
 $(eval $(call eco_pins_round,$(BUILD_STRIP),7_6_eco,7_7_eco))
+$(eval $(call eco_wires_round,$(BUILD_STRIP),7_7_eco,7_8_wires))
 
 strip-final: $(BUILD_STRIP)/final.odb
-$(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_7_eco.odb flow/final.tcl $(CONSTRAINTS)
-	OUT_DIR=$(BUILD_STRIP) FINAL_IN=7_7_eco $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_STRIP)/final.log
+$(BUILD_STRIP)/final.odb: $(BUILD_STRIP)/7_8_wires.odb flow/final.tcl $(CONSTRAINTS)
+	OUT_DIR=$(BUILD_STRIP) FINAL_IN=7_8_wires $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD_STRIP)/final.log
 
 strip-gds: $(BUILD_STRIP)/final.gds
 $(BUILD_STRIP)/final.gds: $(BUILD_STRIP)/final.odb flow/stream.sh
