@@ -147,7 +147,7 @@ uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and P
 ## Use
 
     make place              # synthesis, floorplan, power grid, placement (build/scan_converter/)
-    make final gds          # clock trees, routes, ECO rounds, clock skew ECO, clock repeaters, final database, GDS
+    make final gds          # clock trees, routes, ECO rounds, clock skew ECO, clock repeaters, long-wire buffers, final database, GDS
     make strip-gds          # revision B from revision A's final database (build/scan_converter_strip/)
     make views              # LEF, Liberty (slow, typ, fast), pin file and SDC of both revisions
     make -j2 signoff        # all of it, then both sign-off runs and the project's own checks
