@@ -51,7 +51,7 @@ $(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl flow/bank_routing.tc
 
 # Fillers and detailed route
 route: $(BUILD)/6_route.odb
-$(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl flow/route_tail.tcl
+$(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl flow/bank_routing.tcl flow/route_tail.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
 # Timing and electrical ECO on the routed database

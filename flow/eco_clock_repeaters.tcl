@@ -7,7 +7,9 @@
 # written unchanged. The next ECO round repairs the timing that the moved arrivals change.
 # The repeater delays its loads' registers, so only nets within 5 ps of the 150 ps limit get one: at
 # 140 ps, revision A's same net (142.3 ps) got one too, and its latest register moved from 3.414 to
-# 3.505 ns, the skew from 0.390 to 0.481 ns.
+# 3.505 ns, the skew from 0.390 to 0.481 ns. A clock port's own net is treated alike, since the
+# top's driver (sg13g2_buf_8 in the specification's port limits) cannot be sized either: in run
+# eco_ready clk_core's first trunk buffer, about 650 um from the pin, read 150.8 ps.
 source [file join [file dirname [info script]] stage.tcl]
 set slew_limit 0.145
 set reach [expr {30 * $micron}]
@@ -16,16 +18,16 @@ proc pin_slew {iterm} {
   get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max
 }
 
-# Clock nets over the limit behind the largest buffer: {net driver slowest load}
+# Clock nets over the limit behind the largest buffer or a clock port: {net {driver x y} slowest load}
 set slow_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set driver NULL
+  set driver ""
   set worst 0.0
   set slowest NULL
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_buf_16"} { set driver [[$iterm getInst] getLocation] }
       continue
     }
     set slew [pin_slew $iterm]
@@ -34,13 +36,18 @@ foreach net [$block getNets] {
       set slowest $iterm
     }
   }
-  if {$driver eq "NULL" || $worst <= $slew_limit || [[$driver getMaster] getName] ne "sg13g2_buf_16"} continue
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] ni {clk_core clk_ring}} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$driver eq "" || $worst <= $slew_limit} continue
   puts [format "eco repeaters: %s, %.1f ps at %s/%s" [$net getName] [expr {$worst * 1000}] \
     [[$slowest getInst] getName] [[$slowest getMTerm] getName]]
   lappend slow_nets [list $net $driver $slowest]
 }
 if {[llength $slow_nets] == 0} {
-  write_input_unchanged "eco repeaters: no clock net over [expr {$slew_limit * 1000}] ps behind sg13g2_buf_16"
+  write_input_unchanged "eco repeaters: no clock net over [expr {$slew_limit * 1000}] ps behind sg13g2_buf_16 or a clock port"
 }
 
 source [file join [file dirname [info script]] bank_routing.tcl]
@@ -72,7 +79,7 @@ set touched {}
 set new_cells {}
 foreach item $slow_nets {
   lassign $item net driver slowest
-  lassign [$driver getLocation] driver_x driver_y
+  lassign $driver driver_x driver_y
   lassign [[$slowest getInst] getLocation] load_x load_y
   set moved {}
   foreach iterm [$net getITerms] {

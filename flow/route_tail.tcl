@@ -54,7 +54,38 @@ proc fill_and_route {stage drc_report} {
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   }
   check_placement -verbose
+  route_unrouted $drc_report
   restore_fill_names
+}
+
+# Nets with pins but no wire after the detailed route get guides from a full global route and a
+# detailed route of their own; any that are still unrouted stop the stage. The incremental global
+# route gave no guide to two 2-pin nets of repair buffers in the strip in round 6_8 of run eco_ready,
+# the detailed router passed them over without a violation, every later round left them so, and
+# sign-off found them open. A full global route on a copy of that final database gave them guides and
+# the detailed router routed both, with no violation.
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend nets [$net getName] }
+  }
+  return $nets
+}
+proc route_unrouted {drc_report} {
+  set nets [unrouted_nets]
+  if {[llength $nets] == 0} return
+  puts "route: [llength $nets] nets with no wire ([join [lrange $nets 0 9] {, }]), full global route"
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.0
+  open_banks_for_global_route
+  global_route -allow_congestion
+  close_banks
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set nets [unrouted_nets]
+  if {[llength $nets]} { error "route: [llength $nets] nets still have no wire: [join [lrange $nets 0 9] {, }]" }
 }
 
 # The nets that an ECO round touched (a dict of name and net) are routed again: their wires go, the
