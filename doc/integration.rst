@@ -322,8 +322,9 @@ stepping, and only a new base layer set changes the base stepping. Revision B re
 revision A, since the strip change keeps the netlist, so software cannot tell the two outlines apart
 by ``ID``.
 
-The Liberty views of both revisions are issued again for release 1.2, with the clock latencies of
-the release's own run in section "Clocks".
+The Liberty views of both revisions and the latency table in section "Clocks" are issued again with
+release 1.2's run, since the spare flops, the stepping field and the tree change the latencies. Until
+then the committed views and the table are those of release 1.1.
 
 Release 1.2 also removes the top row of the east arm under the notch (y = 729.54 to 733.32 um, from
 the inner corner at x = 1760.16 um to about 2508 um), since its VSS rail lies on the notch edge,

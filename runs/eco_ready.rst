@@ -128,3 +128,168 @@ worst VSS drop read 0.21% (revision A) and 0.22% (revision B), in bank pair 1's 
 
 Those stacks would reach 0.63 um into the notch on TopMetal1, so flow/pdn.tcl removes that row east
 of the corner instead, and draws no part of the rail there. This run's sign-off gives the figure.
+
+Route and ECO rounds
+--------------------
+
+The fourth clock-tree start (placement's estimate: setup +0.05 ns, hold +0.05 ns) went on through
+global route (setup -0.62 ns, release 1.1 -0.65 ns), detailed route in 31 minutes with no violation,
+and the ECO rounds. The extracted setup slack at the start of each round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 6_2
+     - 6_3
+     - 6_4
+     - 6_5
+     - 6_6
+     - 6_8 (after the clock ECO)
+     - 6_10
+   * - eco_ready
+     - -0.146
+     - -0.160
+     - -0.159
+     - -0.188
+     - -0.155
+     - -0.122
+     - -0.137
+   * - release 1.1 (signoff_1_1)
+     - -0.222
+     - -0.124
+     - -0.033
+     - +0.145
+     - +0.090
+     - (not logged)
+     - -0.306
+
+From round 6_3 on, a single endpoint failed, u_geometry_unit.u_cordic_elevation.x_q[2][25]: an
+sg13g2_xnor2_1 in bank pair 3's channel at (1453, 684) um drove the flop at (1341, 873) um, above the
+bank, round the bank's corner (67 fF, 879 ps of slew, 0.753 ns for the last stage). Each round's setup
+repair on the extracted parasitics stopped at ``RSZ-0075 makeBufferedNet failed`` for the drivers on
+that path, and its second repair, on placement's estimate, saw -0.019 ns, inserted 9 buffers and the
+chain removal took them out again. The new stage flow/eco_long_wires.tcl, after the round for SRAM
+outputs, puts an sg13g2_buf_8 beside the driver of the slowest net on each failing path. On a copy of
+round 6_5 it took the path from -0.155 to +0.41 ns (worst setup +0.14 ns, hold +0.05 ns), and in the
+run (6_12_wires) it found the same net at -0.180 ns.
+
+The clock ECO read clk_core at 2.891 to 3.456 ns (skew 0.565 ns, release 1.1: 0.620 ns) and added
+80 balance stages.
+
+Revision A's sign-off
+---------------------
+
+``make -j2 signoff`` then wrote the views and ran revision A's sign-off and own checks beside revision
+B's build. ``signoff run signoff/scan_converter.toml`` ended::
+
+    SIGNOFF FAIL scan_converter (not signed off): 26 passed; failed: routing, lvs, parasitics, rebuilt, record
+
+* ``routing``, ``lvs`` and ``parasitics`` fail on the same two nets::
+
+      fail opens: 2 of 74717 signal nets open: net19638 (rebuffer19639/X on Metal1 at 1572.473 39.485 um
+      does not reach _61478_/B), net19635 (rebuffer19636/X on Metal1 at 1555.193 39.485 um does not reach
+      _61397_/B)
+
+  Both are 2-pin nets from the setup repair of round 6_8, a repair buffer and its load in adjacent
+  rows of the strip. From 6_8 on they had no wire and no guide in every database. The rounds take a
+  net with pins and no wire into their reroute, but the incremental global route lays guides only
+  for nets that changed after its start, and the detailed router passed over the two without a
+  violation. A full global route on a copy of the final database gave them guides (5 and 2), and
+  the detailed router routed both with no violation. Every route stage now checks for such nets
+  after its detailed route and routes them so, or stops (flow/route_tail.tcl).
+* ``rebuilt`` compares the new views with the committed ones of release 1.1, which the stepping field,
+  the spares and the new tree change (323 Liberty entries at the slow corner). The views are reissued
+  from a run of release 1.2's flow.
+* ``record`` compares with runs/signoff.csv of release 1.1: the excepted endpoints read 1,610 against
+  1,612.
+
+The project's own checks passed 10 of 11. The clock-tree check failed at the slow corner on one pin::
+
+    slow func slew: worst 150.8 ps at clk_core_trunk_buffer_1/A, 1 of 17695 pins over 150 ps
+
+That is clk_core's own port net, from the pin to the first trunk buffer about 650 um away, driven by
+the specification's sg13g2_buf_8 at the port (148.9 ps in release 1.1). The ECO rounds cannot size a
+port's driver and the repeater stage took only nets behind sg13g2_buf_16. It now treats a clock
+port's net alike: on a copy of round 6_8 the repeater took the pin to 141.4 ps, with the skew
+unchanged at 0.411 ns, the registers 0.107 ns later and the SRAM lead 1.777 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision A
+     - Release 1.1 (signoff_1_1)
+     - eco_ready
+   * - Setup, func / shift, slow corner
+     - +0.280 / +0.902 ns
+     - +0.378 / +0.795 ns, TNS 0
+   * - Hold, fast corner
+     - +0.031 ns
+     - +0.063 ns
+   * - clk_core skew, slow / typ / fast (scripts/clock_tree.tcl)
+     - 0.390 / 0.254 / 0.181 ns
+     - 0.411 / 0.266 / 0.197 ns
+   * - clk_core insertion, slow
+     - 3.024 to 3.414 ns
+     - 3.045 to 3.456 ns
+   * - SRAM clock lead, slow / fast
+     - 1.607 / 0.635 ns
+     - 1.608 / 0.658 ns
+   * - Worst clock-tree pin slew, slow / typ / fast
+     - 148.9 / 106.9 / 92.6 ps
+     - 150.8 / 110.1 / 98.8 ps
+   * - Clock power / power (sign-off, typical, workload)
+     - 17.20 / 66.45 mW
+     - 17.55 / 67.62 mW
+   * - Utilization (scripts/utilization.tcl)
+     - 50.94%
+     - 51.74%
+   * - Static drop, VSS / VDD
+     - 0.47% / 0.15%
+     - 0.223% (2.67 mV) / 0.206% (2.47 mV)
+   * - DRC (main and extra rules)
+     - 0
+     - 0
+   * - Spare islands, worst reach, ties
+     - none
+     - 70 (1,260 cells, 18,416 um2, 0.73 points), 227 um, at most 8 loads
+   * - Stepping field
+     - none
+     - 8 pairs, 0x01
+
+The worst VSS drop now lies at ``sram_clock_branch_buffer_2`` in bank pair 1's channel, where the
+trial had put it.
+
+ECO rehearsal
+-------------
+
+``make eco-rehearsal`` ran on this final database beside revision A's sign-off. The RTL patch applied
+without fuzz, its synthesis took a minute, and flow/eco_metal.tcl changed 27 pins with
+tests/cases/eco_rehearsal/rehearsal.eco, rerouted 22 nets and removed the 2 revision-cell nets that
+lost their pins, in 12 minutes. The cells used are 2 sg13g2_nand2_1, 1 sg13g2_nor2_1, 1 sg13g2_buf_4
+and 1 spare flop of island 56, 1 sg13g2_buf_4 of island 38, and 1 sg13g2_nor2_1, 1 sg13g2_inv_1 and
+2 sg13g2_antennanp of island 36, and the revision cells of bits 0 and 1. The diodes were added after
+the first trial of the file on the routed database before the ECO rounds, which stopped on two
+antenna violations (eco_header_last_q_east and framing_error's old D net, both reaching island 36 from
+far) and named the island's two diodes as the fix. With them the stage found no antenna violation.
+
+Timing of the ECO's own paths in that trial: the spare flop's D +5.770 ns setup and +0.284 ns hold,
+framing_error's D +2.081 ns setup and +0.380 ns hold. The whole block, as the final stage reports it,
+read +0.17 ns setup and +0.05 ns hold before and after the change (0.173 and 0.052 ns before).
+
+``signoff run signoff/scan_converter_rehearsal.toml`` passed ``frozen`` (base_layers, pins and outline
+against revision A's final database), ``equiv`` against the patched RTL's synthesis, ``rtl`` against
+the patched RTL, the bench with ``+metal_stepping=2`` on every run (``header_tlast`` counting the 14
+marked headers), ``gatesim`` on the changed netlist, ``antenna``, ``slack``, ``electrical``, ``ir``
+and ``power``. It failed ``routing``, ``lvs`` and ``parasitics`` on the two open nets of its base, which
+the change did not touch.
+
+Revision B
+----------
+
+Revision B's strip stage ran on this final database in 46 minutes: 833 of 75,080 standard cells moved
+(1.11%), 13,382 of 190,265 instances with fill (7.03%). scripts/check_strip.tcl passed on its output
+(1,260 spare cells and 16 revision cells in revision A's place, macros, clock gates and the 50 west,
+north, east and notch pins unchanged), and scripts/check_spares.tcl passed (0.79 points of revision B's
+utilization, worst reach 227 um). Its ECO rounds were stopped in the first, since revision A's base had
+the two open nets; revision B was not built to its final database in this run.

@@ -15,7 +15,7 @@ ring on its own 25 MHz clock. Revision A is the first stepping's full L outline.
 The pictures are the final databases of run `signoff_1_1` (runs/signoff_1_1.rst), one `make -j2 signoff` from a
 clean checkout with an empty build folder: standard cells by unit, the eight banks on their side, the two angle tables
 and the neighbour store in grey, the notch and the rows under the plane table in white. Revision B lacks the 16 rows at
-the south edge. The RTL is frozen.
+the south edge. The RTL is frozen, apart from release 1.2's stepping field.
 
 **Release 1.1** is commit 610f1c3: its committed files rebuilt both revisions, their views and both sign-off runs in
 run `signoff_1_1`, one `SIGNOFF_ARGS=--record make -j2 signoff` from a clean checkout with an empty build folder, in
@@ -39,6 +39,13 @@ three pins of the notch, which did not move, lie almost halfway between its top 
 bottom edge by the strip changes their sorting, and a fourth pin's order beside them (signoff/pending, a 'tool:' row,
 tried again with signoff 1.6d on this run's revision B). The same check finds every pin's shape unchanged, and
 scripts/check_strip.tcl stands in: the 50 west, north, east and notch pins are unchanged against revision A.
+
+**Release 1.2 is in progress and not released.** It adds spare-cell islands, a metal-programmable stepping field and
+a metal-only ECO stage to both revisions (section "Release 1.2: ECO readiness" below). Its development run
+`eco_ready` (runs/eco_ready.rst) built revision A to GDS and signed it off: SIGNOFF FAIL on two open nets that a
+flow fault left, on the views, which are still release 1.1's, and on the recorded figures, with a clock-pin slew
+of 150.8 ps against 150; the flow now fixes both faults. Revision B reached its strip stage only. Release 1.1 below
+stays the latest release, and views/ holds its views.
 
 ## Releases
 
@@ -75,6 +82,66 @@ extracted wires the leaves of each domain still spread by 0.22 to 0.44 ns, and t
 for single leaves) to take the skew from 0.620 to 0.390 ns. The trunk's rule of double width and spacing is given up,
 since the ECO rounds' detailed router broke every net that had it (DRT-0206), so the clock ECO on the routed database
 stays as a scripted stage (flow/eco_clock.tcl).
+
+## Release 1.2: ECO readiness
+
+A late logic fix can now be made in the metal layers alone. Both revisions carry 70 islands of spare cells
+(flow/spares.tcl: 2 nand2, 2 nor2, 2 inv, a21oi, mux2, xor2, buf_4, 2 scan flops, 2 antenna diodes and 4 tie
+cells each, 8 of them in the bank channels) and eight revision cells that set the metal stepping in `ID`
+(0x5343_0001: device code 0x5343, base stepping 0x00, metal stepping 0x01). Both are fixed before global
+placement, and their gates, ties and tie nets are dont_touch. The spare flops are clocked from ungated clk_core
+leaves and sit on the scan chains. flow/eco_metal.tcl applies a hand-written ECO file to a release's final
+database (doc/specification.rst, section "Spare cells and stepping field").
+
+The release also fixes the power grid fault behind release 1.1's VSS drop (the east arm's top row under the
+notch had no via stack on its VSS rail, 0.47%; now 0.223%), and the clock-tree stage's sizing, which read stale
+slews and could build a tree with 0.83 ns of skew. Run `eco_ready` found three more flow faults, each now fixed
+and recorded with its trial: a failing path whose wire the ECO rounds could not buffer (flow/eco_long_wires.tcl),
+two nets that the rounds left without a wire, and clk_core's port net at 150.8 ps.
+
+| Figure (revision A, slow corner unless stated) | Release 1.1 (signoff_1_1) | Run eco_ready | Target |
+|---|---|---|---|
+| Sign-off | PASS (30) | FAIL: routing, lvs, parasitics (2 open nets), rebuilt (views of 1.1), record; 26 passed | PASS |
+| Setup func / shift, TNS | +0.280 / +0.902 ns, 0 | +0.378 / +0.795 ns, 0 | >= 0 |
+| Hold (fast) | +0.031 ns | +0.063 ns | >= 0 |
+| clk_core skew slow / typ / fast | 0.390 / 0.254 / 0.181 ns | 0.411 / 0.266 / 0.197 ns | 0.45 ns slow |
+| clk_core insertion | 3.024 to 3.414 ns | 3.045 to 3.456 ns | reported |
+| SRAM clock lead slow / fast | 1.607 / 0.635 ns | 1.608 / 0.658 ns | 0.9 to 1.83 / 0.35 ns |
+| Clock-tree pin slew slow / typ / fast | 148.9 / 106.9 / 92.6 ps | 150.8 / 110.1 / 98.8 ps | 150 ps |
+| Clock power / power | 17.20 / 66.45 mW | 17.55 / 67.62 mW | 20.0 / 69.5 mW |
+| Utilization A | 50.94% | 51.74% | 52% |
+| Static drop VSS / VDD | 0.47% / 0.15% | 0.223% / 0.206% | 3% |
+| Spare islands, cells, area, worst reach | none | 70, 1,260, 18,416 um2 (0.73 points), 227 um | about 70, 250 um |
+| Strip stage of B: moved share without / with fill | 1.17% / 7.50% | 1.11% / 7.03% (7_1_strip, before B's rounds) | 20% |
+
+## ECO procedure
+
+A fix is made as follows, and `make eco-rehearsal` does each step for a sample change.
+
+1. The RTL change is written as a patch, which make applies to a copy of rtl/ and synthesizes; that netlist is
+   the reference for sign-off's `equiv`. The patch sets the new metal stepping in the package, and a fix of a
+   release keeps its files in eco/ (the rehearsal keeps its own under tests/cases/eco_rehearsal/).
+2. The ECO file is written by hand from the patch, as connection changes on the released netlist's nets, since
+   a fresh synthesis remaps far more than the changed cone. It names spare pins (`spare_NN_KIND_K`, from islands
+   near the logic), moves each changed stepping bit to the other cell of its pair, and uses the lines `net NAME`,
+   `connect INST/PIN NET`, `connect INST/PIN pin:INST2/PIN2` and `disconnect INST/PIN`.
+3. flow/eco_metal.tcl applies it to the release's final database and reroutes only the touched nets on Metal1
+   to Metal5 with the fill in place. It stops on a line that it cannot apply, a net left without one driver, a
+   routing or antenna violation (naming the nearest spare diode), and any instance that differs from the
+   release's. The release's final stage then writes the final database, netlist and SPEF, and the GDS follows.
+4. A sign-off configuration of the fix's own, with the locked limits, proves it: `equiv` against the patched
+   synthesis, `rtl` against the patched RTL, `frozen` with `base_layers`, `pins` and `outline` against the
+   release's final database, and the bench with the changed behaviour on every run.
+
+The rehearsal (run eco_ready) sets the metal stepping to 0x02 and makes a header beat transferred with
+`beam_tlast` = 1 count as a framing error: one added register stage and a changed condition in clk_core logic.
+Its ECO file changed 27 pins and rerouted 22 nets in 12 minutes, using 2 nand2, 2 nor2, 1 inv, 2 buf_4, 1 spare
+flop and 2 antenna diodes from islands 56 (beside the port registers), 38 and 36 (beside framing_error), and the
+revision cells of bits 0 and 1. The diodes went in after the file's first trial stopped on two antenna
+violations, which is the repair that a metal-only change has. Setup and hold of the whole block stayed at
++0.17 and +0.05 ns on the final stage's extraction, and the new paths had +2.081 ns setup and +0.284 ns hold at
+the least. Its sign-off passed `frozen`, `equiv`, `rtl`, the bench with `+metal_stepping=2`, `gatesim`,
+`antenna` and `slack`, and failed only `routing`, `lvs` and `parasitics` on the two open nets of its base.
 
 ## Targets and results
 
