@@ -76,3 +76,17 @@ puts [format "outline: strip %d rows (%.2f um, %.2f%% of the standard-cell area)
   $strip_rows $strip_top [expr {100 * $strip_rows * $row_share}] $keepout_top]
 puts [format "outline: banks from (%.2f, %.2f) to y = %.2f, channel %.2f um, tables at x = %.3f" \
   $bank_x $bank_y $bank_top $channel $table_x]
+
+# Area of a database's die outline in um2, the L included
+proc die_area_um2 {block} {
+  set points [[$block getDieAreaPolygon] getPoints]
+  set count [$points size]
+  set twice 0.0
+  for {set index 0} {$index < $count} {incr index} {
+    set here [$points get $index]
+    set next [$points get [expr {($index + 1) % $count}]]
+    set twice [expr {$twice + double([$here getX]) * [$next getY] - double([$next getX]) * [$here getY]}]
+  }
+  set micron [$block getDbUnitsPerMicron]
+  expr {abs($twice) / 2 / $micron / $micron}
+}

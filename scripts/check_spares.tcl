@@ -98,15 +98,7 @@ puts "spares: [llength $full] full islands of [llength $numbers], $spare_cells c
 if {[llength $full] == 0} { fail "no full spare island" }
 
 # Area and utilization cost, over core minus macros as the utilization script measures it
-set points [[$block getDieAreaPolygon] getPoints]
-set count [$points size]
-set twice 0.0
-for {set index 0} {$index < $count} {incr index} {
-  set here [$points get $index]
-  set next [$points get [expr {($index + 1) % $count}]]
-  set twice [expr {$twice + double([$here getX]) * [$next getY] - double([$next getX]) * [$here getY]}]
-}
-set core [expr {abs($twice) / 2 / $micron / $micron}]
+set core [die_area_um2 $block]
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {

@@ -6,15 +6,8 @@ set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # Core: the die outline, which the rows fill from edge to edge
-set points [[$block getDieAreaPolygon] getPoints]
-set count [$points size]
-set twice 0.0
-for {set index 0} {$index < $count} {incr index} {
-  set here [$points get $index]
-  set next [$points get [expr {($index + 1) % $count}]]
-  set twice [expr {$twice + double([$here getX]) * [$next getY] - double([$next getX]) * [$here getY]}]
-}
-set core_area [expr {abs($twice) / 2 / $micron / $micron}]
+source [file join [file dirname [info script]] .. flow outline.tcl]
+set core_area [die_area_um2 $block]
 
 set cell_area 0.0
 set macro_area 0.0
