@@ -403,7 +403,8 @@ tree builder, padded by delay stages and a clock ECO (run record *Release 1.0: b
 one make signoff*). ``clk_core`` enters on the west edge at y = 1036 um and runs on a trunk of
 sg13g2_buf_16, one every 800 um at most, along the pin's height through the north band to a
 distribution point in the channel of bank pair 2, at the height of the registers' centroid. From
-there four branches of three sg13g2_buf_16 each, upright first so that none crosses the notch, run
+there four branches of three sg13g2_buf_16 each (one every 600 um at most, since the buffer at the
+distribution point drives the first part of all four), upright first so that none crosses the notch, run
 to the tap points of the north band, of each half of the bank block and of the east arm. Every clock
 net above the leaves, trunk and branches included, is routed on Metal4 and Metal5 with the default
 rule. A rule of twice the width and spacing on the trunk and branches was tried and given up, since
@@ -421,7 +422,10 @@ quarters, or of its two halves across the longer side while the quarters' wires 
 1000 um, until a cell holds at most 8 leaf buffers. So every register of a domain has the same
 number of stages below its tap, and each buffer of a level sees the same wire to its parent. Every
 buffer is the smallest of sg13g2_buf_1 to sg13g2_buf_16 that gives at most 130 ps of slew at its loads
-at the slow corner on placement's estimate, since the extracted wires read up to 15 ps more.
+at the slow corner on placement's estimate, since the extracted wires read up to 15 ps more. The
+stage reads these slews, and the arrivals of the balance below, after rebuilding the timing graph and
+reading the constraints again, since the timer's incremental update kept stale slews after the
+stage's edits and once let an sg13g2_buf_2 on 154 fF (504 ps) pass for one under 130 ps.
 
 The domains differ in span, and a gate with its buffer is slower than the levels of a tap's own
 tree, so each domain whose registers end earlier than the clock's latest gets sg13g2_buf_2 stages in
@@ -440,7 +444,15 @@ In revision A this takes 86 stages (run record *Clock ECO fixes: run clock_eco*)
 ECO round, a clock net whose sg13g2_buf_16 driver still leaves a load over 145 ps gets an sg13g2_buf_8
 halfway to that load (flow/eco_clock_repeaters.tcl), since the rounds cannot size that driver
 further. One net of revision B needs it, the level-7 net of the elevation CORDIC's tree round the
-notch's corner.
+notch's corner. The stage treats a clock port's own net alike, since the top's driver cannot be
+sized either: ``clk_core``'s pin drives its first trunk buffer about 650 um away and read 150.8 ps in
+run eco_ready, so that net gets a repeater too.
+
+After the last round, a path that still fails setup gets an sg13g2_buf_8 beside the driver of its
+slowest net (flow/eco_long_wires.tcl). The rounds' setup repair cannot buffer a net on the extracted
+parasitics, and their estimate can take a net that routes round a bank for a short one. Every route
+stage also checks that no net with pins is left without a wire, gives such nets a full global route
+and a detailed route of their own, and stops if any stays unrouted.
 
 Note that a gate gets its clock at its tap, about 2 ns ahead of its registers at the slow corner, so
 the logic that sets its enable has that much less of the period. The enables are timed by the
