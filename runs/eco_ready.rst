@@ -277,12 +277,20 @@ Timing of the ECO's own paths in that trial: the spare flop's D +5.770 ns setup 
 framing_error's D +2.081 ns setup and +0.380 ns hold. The whole block, as the final stage reports it,
 read +0.17 ns setup and +0.05 ns hold before and after the change (0.173 and 0.052 ns before).
 
-``signoff run signoff/scan_converter_rehearsal.toml`` passed ``frozen`` (base_layers, pins and outline
-against revision A's final database), ``equiv`` against the patched RTL's synthesis, ``rtl`` against
-the patched RTL, the bench with ``+metal_stepping=2`` on every run (``header_tlast`` counting the 14
-marked headers), ``gatesim`` on the changed netlist, ``antenna``, ``slack``, ``electrical``, ``ir``
-and ``power``. It failed ``routing``, ``lvs`` and ``parasitics`` on the two open nets of its base, which
-the change did not touch.
+``signoff run signoff/scan_converter_rehearsal.toml`` ended::
+
+    SIGNOFF FAIL scan_converter_rehearsal (not signed off): 27 passed; failed: routing, lvs, parasitics, record
+
+It passed ``frozen`` (base_layers, pins and outline against revision A's final database, 0 changes
+each), ``equiv`` against the patched RTL's synthesis, ``rtl`` against the patched RTL, the bench with
+``+metal_stepping=2`` on every run (``header_tlast`` counting the 14 marked headers), ``gatesim`` on
+the changed netlist, ``antenna``, ``drc``, ``slack`` (setup +0.377 ns, hold +0.063 ns, as revision A),
+``electrical``, ``ir`` and ``power`` (67.62 mW, clock 17.55 mW). ``frozen`` gives nets_rerouted 23 and
+cells_added, cells_resized and cells_moved 0, and cells_removed 2, which the check's own items do not
+explain (base_layers reads 0 changes; the stage removed the two revision-cell nets that lost their
+pins). It failed ``routing``, ``lvs`` and ``parasitics`` on the two open nets of its base, which the
+change did not touch, and ``record``, since runs/signoff.csv has no row for the rehearsal yet (one
+run with ``--record`` writes it).
 
 Revision B
 ----------

@@ -140,8 +140,10 @@ flop and 2 antenna diodes from islands 56 (beside the port registers), 38 and 36
 revision cells of bits 0 and 1. The diodes went in after the file's first trial stopped on two antenna
 violations, which is the repair that a metal-only change has. Setup and hold of the whole block stayed at
 +0.17 and +0.05 ns on the final stage's extraction, and the new paths had +2.081 ns setup and +0.284 ns hold at
-the least. Its sign-off passed `frozen`, `equiv`, `rtl`, the bench with `+metal_stepping=2`, `gatesim`,
-`antenna` and `slack`, and failed only `routing`, `lvs` and `parasitics` on the two open nets of its base.
+the least. Its sign-off ended SIGNOFF FAIL with 27 checks passed, `frozen` (0 changes to base layers, pins and outline),
+`equiv`, `rtl`, the bench with `+metal_stepping=2`, `gatesim`, `antenna`, `drc` and `slack` among them. It failed
+`routing`, `lvs` and `parasitics` on the two open nets of its base, and `record`, which needs one run with
+`--record` to write the rehearsal's row.
 
 ## Targets and results
 
