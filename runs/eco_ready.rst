@@ -301,3 +301,79 @@ Revision B's strip stage ran on this final database in 46 minutes: 833 of 75,080
 north, east and notch pins unchanged), and scripts/check_spares.tcl passed (0.79 points of revision B's
 utilization, worst reach 227 um). Its ECO rounds were stopped in the first, since revision A's base had
 the two open nets; revision B was not built to its final database in this run.
+
+Revision A again from round 6_9
+-------------------------------
+
+With both fixes committed (commit 85d4b37), revision A was built again from run eco_ready's round 6_8
+database in a folder of its own, through the repeater stage, rounds 6_10 and 6_11, the long-wire
+stage and the final stage, in 30 minutes. The repeater stage found clk_core's port net at 150.8 ps and
+split it, and the new check of every route stage found the two open nets and routed them after a full
+global route. The long-wire stage found the same path at -0.128 ns.
+
+Sign-off ran on that database with ``--only`` for the checks that the faults and the stages after
+round 6_8 could change (routing, lvs, parasitics, slack, clocks, electrical, antenna, power, ir,
+equiv, structure, placement, grid, corners, sdc, constrained), with a copy of
+signoff/scan_converter.toml that points at the folder::
+
+    SIGNOFF PARTIAL a2 (not signed off): 16 passed; not run: lock, design, bench, coverage, mutants,
+    gatesim, size, rtl, crossings, frozen, macros, drc, exceptions, rebuilt, levels, goals, faults, record
+
+DRC, ``rtl``, ``gatesim`` and the function checks were not run again on it. DRC had passed on the
+first final database, and the change touches the routes of about 100 nets. The project's clock-tree,
+spare and utilization checks passed on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision A
+     - First final database
+     - From round 6_9 with the fixes
+   * - Open nets (sign-off's routing and lvs)
+     - 2
+     - 0
+   * - Setup func / shift, slow corner
+     - +0.378 / +0.795 ns
+     - +0.395 / +0.795 ns
+   * - Hold, fast corner
+     - +0.063 ns
+     - +0.063 ns
+   * - Worst clock-tree pin slew, slow / typ / fast
+     - 150.8 / 110.1 / 98.8 ps
+     - 139.3 / 109.7 / 98.6 ps
+   * - clk_core skew, slow / typ / fast
+     - 0.411 / 0.266 / 0.197 ns
+     - 0.411 / 0.266 / 0.197 ns
+   * - clk_core insertion, slow
+     - 3.045 to 3.456 ns
+     - 3.152 to 3.563 ns
+   * - SRAM clock lead, slow / typ / fast
+     - 1.608 / 0.995 / 0.658 ns
+     - 1.777 / 1.089 / 0.714 ns
+   * - Clock power / power
+     - 17.55 / 67.62 mW
+     - 17.58 / 67.64 mW
+   * - Static drop, VSS / VDD
+     - 0.223% / 0.206%
+     - 0.223% / 0.206%
+   * - Utilization
+     - 51.74%
+     - 51.74%
+
+The SRAM lead at the slow corner, 1.777 ns, is 53 ps under the 1.83 ns ceiling, since the repeater
+delays every register and no SRAM. The Liberty views of revision A were written from this database
+(into the run's own build folder, so that they name build/scan_converter/final.odb as a clean
+build does), and are committed for the release run to compare; the LEF abstract and pin file are
+unchanged. Revision B's views stay those of release 1.1, since revision B was not rebuilt.
+
+What was not done
+-----------------
+
+* Revision B past its strip stage, its views and its sign-off.
+* A clean ``make signoff`` of both revisions, which release 1.2 needs, and ``--release`` runs. The flow
+  of this run's later stages changed within the run, so no database of it comes from one commit.
+* The rehearsal on a base without open nets, and its record row.
+* A check that the 4_place.odb of a fresh clone equals the run's: ``bash .ci/run`` in a fresh clone of
+  commit b9c25d7 passed (5 of 5, 16 minutes), and its 1_synth.v, 2_floorplan.odb and 3_pdn.odb equal
+  the run's, but its 4_place.odb differs: its placement log mirrors 28,575 instances against the run's
+  28,574. Release 1.1's two placements were equal byte for byte. The cause was not traced.

@@ -42,10 +42,12 @@ scripts/check_strip.tcl stands in: the 50 west, north, east and notch pins are u
 
 **Release 1.2 is in progress and not released.** It adds spare-cell islands, a metal-programmable stepping field and
 a metal-only ECO stage to both revisions (section "Release 1.2: ECO readiness" below). Its development run
-`eco_ready` (runs/eco_ready.rst) built revision A to GDS and signed it off: SIGNOFF FAIL on two open nets that a
-flow fault left, on the views, which are still release 1.1's, and on the recorded figures, with a clock-pin slew
-of 150.8 ps against 150; the flow now fixes both faults. Revision B reached its strip stage only. Release 1.1 below
-stays the latest release, and views/ holds its views.
+`eco_ready` (runs/eco_ready.rst) built revision A to GDS: the first final database failed sign-off on two open
+nets and missed the clock-pin slew by 0.8 ps, both from flow faults that the flow now fixes, and revision A
+built again from round 6_9 with the fixes passed every sign-off check that was run again on it (16, DRC and the
+function checks not among them) and the project's clock-tree, spare and utilization checks. Revision B reached
+its strip stage only. Release 1.1 below stays the latest release. views/ holds its views, except revision A's
+Liberty views, which come from run eco_ready's rebuilt revision A for release 1.2's run to compare.
 
 ## Releases
 
@@ -55,7 +57,7 @@ stays the latest release, and views/ holds its views.
 | 1.1 | 610f1c3 | signoff_1_1 (runs/signoff_1_1.rst) | clock network built from the floorplan: latest clk_core insertion 4.007 to 3.414 ns, clock power 23.06 to 17.20 mW, block power 72.43 to 66.45 mW (revision A); fill kept in place by every stage, so the strip change moves 7.50% of instances with fill (61.53% before); revision B open on the same 'tool:' row |
 
 A release's commit rebuilds it: `git checkout COMMIT && make -j2 signoff`, then `make release` for the release bars.
-The views committed in views/ are those of the latest release.
+The views committed in views/ are those of the latest release, but for revision A's Liberty views (above).
 
 ## Release 1.1: clock network
 
@@ -99,20 +101,20 @@ slews and could build a tree with 0.83 ns of skew. Run `eco_ready` found three m
 and recorded with its trial: a failing path whose wire the ECO rounds could not buffer (flow/eco_long_wires.tcl),
 two nets that the rounds left without a wire, and clk_core's port net at 150.8 ps.
 
-| Figure (revision A, slow corner unless stated) | Release 1.1 (signoff_1_1) | Run eco_ready | Target |
-|---|---|---|---|
-| Sign-off | PASS (30) | FAIL: routing, lvs, parasitics (2 open nets), rebuilt (views of 1.1), record; 26 passed | PASS |
-| Setup func / shift, TNS | +0.280 / +0.902 ns, 0 | +0.378 / +0.795 ns, 0 | >= 0 |
-| Hold (fast) | +0.031 ns | +0.063 ns | >= 0 |
-| clk_core skew slow / typ / fast | 0.390 / 0.254 / 0.181 ns | 0.411 / 0.266 / 0.197 ns | 0.45 ns slow |
-| clk_core insertion | 3.024 to 3.414 ns | 3.045 to 3.456 ns | reported |
-| SRAM clock lead slow / fast | 1.607 / 0.635 ns | 1.608 / 0.658 ns | 0.9 to 1.83 / 0.35 ns |
-| Clock-tree pin slew slow / typ / fast | 148.9 / 106.9 / 92.6 ps | 150.8 / 110.1 / 98.8 ps | 150 ps |
-| Clock power / power | 17.20 / 66.45 mW | 17.55 / 67.62 mW | 20.0 / 69.5 mW |
-| Utilization A | 50.94% | 51.74% | 52% |
-| Static drop VSS / VDD | 0.47% / 0.15% | 0.223% / 0.206% | 3% |
-| Spare islands, cells, area, worst reach | none | 70, 1,260, 18,416 um2 (0.73 points), 227 um | about 70, 250 um |
-| Strip stage of B: moved share without / with fill | 1.17% / 7.50% | 1.11% / 7.03% (7_1_strip, before B's rounds) | 20% |
+| Figure (revision A, slow corner unless stated) | Release 1.1 (signoff_1_1) | eco_ready, first final | eco_ready, from 6_9 with the fixes | Target |
+|---|---|---|---|---|
+| Sign-off | PASS (30) | FAIL: routing, lvs, parasitics (2 open nets), rebuilt (views of 1.1), record; 26 passed | 16 of 16 run passed (DRC and function checks not run) | PASS |
+| Setup func / shift, TNS | +0.280 / +0.902 ns, 0 | +0.378 / +0.795 ns, 0 | +0.395 / +0.795 ns, 0 | >= 0 |
+| Hold (fast) | +0.031 ns | +0.063 ns | +0.063 ns | >= 0 |
+| clk_core skew slow / typ / fast | 0.390 / 0.254 / 0.181 ns | 0.411 / 0.266 / 0.197 ns | 0.411 / 0.266 / 0.197 ns | 0.45 ns slow |
+| clk_core insertion | 3.024 to 3.414 ns | 3.045 to 3.456 ns | 3.152 to 3.563 ns | reported |
+| SRAM clock lead slow / fast | 1.607 / 0.635 ns | 1.608 / 0.658 ns | 1.777 / 0.714 ns | 0.9 to 1.83 / 0.35 ns |
+| Clock-tree pin slew slow / typ / fast | 148.9 / 106.9 / 92.6 ps | 150.8 / 110.1 / 98.8 ps | 139.3 / 109.7 / 98.6 ps | 150 ps |
+| Clock power / power | 17.20 / 66.45 mW | 17.55 / 67.62 mW | 17.58 / 67.64 mW | 20.0 / 69.5 mW |
+| Utilization A | 50.94% | 51.74% | 51.74% | 52% |
+| Static drop VSS / VDD | 0.47% / 0.15% | 0.223% / 0.206% | 0.223% / 0.206% | 3% |
+| Spare islands, cells, area, worst reach | none | 70, 1,260, 18,416 um2 (0.73 points), 227 um | same | about 70, 250 um |
+| Strip stage of B: moved share without / with fill | 1.17% / 7.50% | 1.11% / 7.03% (before B's rounds) | not built | 20% |
 
 ## ECO procedure
 
