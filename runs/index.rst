@@ -173,6 +173,17 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - 0 (A, B)
      - 1.28 (50.94%, A), 1.29 (54.99%, B)
      - signoff_1_1.rst
+   * - eco_ready
+     - release 1.2's development: spares, stepping field, grid row fix and clock-tree fixes;
+       revision A to sign-off, again from round 6_9 with two flow fixes; ECO rehearsal; revision B's
+       strip stage
+     - +0.378, +0.395 (A, rerun)
+     - 0 (A)
+     - +0.063 (A)
+     - 0 (A)
+     - 0 (A, first final)
+     - 1.31 (51.74%, A)
+     - eco_ready.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two
