@@ -366,6 +366,8 @@ delays every register and no SRAM. The Liberty views of revision A were written 
 build does), and are committed for the release run to compare; the LEF abstract and pin file are
 unchanged. Revision B's views stay those of release 1.1, since revision B was not rebuilt.
 
+runs/eco_ready.png is that database, drawn by the commands of ``make picture-final``.
+
 What was not done
 -----------------
 
