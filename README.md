@@ -47,7 +47,9 @@ nets and missed the clock-pin slew by 0.8 ps, both from flow faults that the flo
 built again from round 6_9 with the fixes passed every sign-off check that was run again on it (16, DRC and the
 function checks not among them) and the project's clock-tree, spare and utilization checks. Revision B reached
 its strip stage only. Release 1.1 below stays the latest release. views/ holds its views, except revision A's
-Liberty views, which come from run eco_ready's rebuilt revision A for release 1.2's run to compare.
+Liberty views, which come from run eco_ready's rebuilt revision A for release 1.2's run to compare. signoff/pending
+lists what that run must still renew: the recorded figures of both revisions, revision B's views and the ECO
+rehearsal's first record row.
 
 ## Releases
 
