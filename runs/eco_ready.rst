@@ -378,4 +378,7 @@ What was not done
 * A check that the 4_place.odb of a fresh clone equals the run's: ``bash .ci/run`` in a fresh clone of
   commit b9c25d7 passed (5 of 5, 16 minutes), and its 1_synth.v, 2_floorplan.odb and 3_pdn.odb equal
   the run's, but its 4_place.odb differs: its placement log mirrors 28,575 instances against the run's
-  28,574. Release 1.1's two placements were equal byte for byte. The cause was not traced.
+  28,574. A second fresh clone (after commit 38e7f6b, 5 of 5 passed) mirrored 28,574 again, so
+  the step gives one instance more or less from run to run. Release 1.1's two placements were equal
+  byte for byte. The cause was not traced; the release run must show whether its views still equal
+  the committed ones.
