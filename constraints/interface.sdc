@@ -53,7 +53,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
 # Direction recurrence
 # The penalty and the three-way minimum close a one-cycle loop through direction_q, which no
-# pipelining can remove. It must fit in four fifths of the clk_core period in every lane.
-set direction_costs [get_cells {*u_direction_select.cost_q*}]
+# pipelining can remove. It must fit in four fifths of the clk_core period in every lane, from
+# every register that starts a path through the penalty select and the minimum.
 set direction_registers [get_cells {*u_direction_select.direction_q*}]
-set_max_delay 5.882 -from [concat $direction_costs $direction_registers] -to $direction_registers
+set direction_starts [concat \
+  [get_cells {*u_direction_select.penalized_q*}] \
+  [get_cells {*u_direction_select.cost_q*}] \
+  [get_cells {*u_direction_select.candidate_q*}] \
+  [get_cells {*u_direction_select.first_q*}] \
+  $direction_registers]
+set_max_delay 5.882 -from $direction_starts -to $direction_registers

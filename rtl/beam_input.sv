@@ -3,9 +3,11 @@
 // buffer whose free space, counted with the beats still in flight, sets the
 // registered beam_tready. The head of the buffer is decoded into headers and
 // counted data beats, and each tile takes the next of the two buffer halves
-// once the walk of the tile two back has left it. A tile descriptor goes to
-// the geometry unit from registers when the tile's last word is in the banks,
-// or at once when a header has cut the tile short.
+// once the walk of the tile two back has left it. A header at the head closes
+// an open tile that is short of 512 beats at once, even while it waits to
+// open its own. A tile descriptor goes to the geometry unit from registers
+// when the tile's last word is in the banks, or at once when a header has cut
+// the tile short.
 module beam_input (
   input  logic        clk,
   input  logic        reset_n,
@@ -15,6 +17,7 @@ module beam_input (
   input  logic        beam_tuser,
   output logic        beam_tready,
   input  logic        config_loaded,
+  input  logic        volume_hold,
   input  logic        ready,
   output logic        advance,
   output logic        beat_valid,
@@ -186,8 +189,9 @@ module beam_input (
 
   assign drop = is_data & (~tile_open_q | tile_full);
   assign take_data = is_data & tile_open_q & ~tile_full & present_free;
-  assign header_accept = is_header & config_loaded & (half_state_q[next_half] == HALF_FREE);
-  assign closing = header_accept & tile_open_q & ~tile_full;
+  assign closing = is_header & tile_open_q & ~tile_full;
+  assign header_accept = is_header & ~closing & config_loaded & (half_state_q[next_half] == HALF_FREE) &
+                         ~(head_data[1] & volume_hold);
   assign tlast_error = take_data & (head_last != final_beat);
   assign pop = drop | take_data | header_accept;
 
@@ -204,7 +208,9 @@ module beam_input (
         tile_open_q <= 1'b1;
         beat_count_q <= 10'd0;
         current_half_q <= next_half;
-        current_left_q <= head_data[0] & store_valid_q & ~closing;
+        current_left_q <= head_data[0] & store_valid_q;
+      end else if (closing) begin
+        tile_open_q <= 1'b0;
       end else if (take_data) begin
         beat_count_q <= beat_count_q + 10'd1;
       end
@@ -306,9 +312,10 @@ module beam_input (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       incomplete_q <= 2'b00;
+    end else if (closing) begin
+      incomplete_q[current_half_q] <= 1'b1;
     end else if (header_accept) begin
       incomplete_q[next_half] <= 1'b0;
-      incomplete_q[current_half_q] <= closing;
     end
   end
 

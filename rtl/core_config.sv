@@ -1,10 +1,12 @@
-// clk_core side of the crossings between the ring node and the core. Register
-// words from the ring land in a pending copy, and config_loaded rises once a
-// whole set has arrived since the last reset of either domain. The fill side
-// takes the pending copy at a volume_start header and the read side when the
-// walk of that tile starts, and no register word is taken in between, so both
-// work on the same set. Table words go to the geometry unit, and the status
-// counters are sent to the ring one after another without end.
+// clk_core side of the crossings between the ring node and the core. Each
+// register word from the ring is taken into a one-word hold at once and moves
+// on into the pending copy while no volume_start tile waits for its walk, and
+// config_loaded rises once a whole set has arrived since the last reset of
+// either domain. The fill side takes the pending copy at a volume_start header
+// and the read side when the walk of that tile starts, so both work on the same
+// set, and a volume_start header waits while register words are on their way.
+// Table words go to the geometry unit, and the status counters are sent to the
+// ring one after another without end.
 module core_config
   import scan_converter_pkg::*;
 (
@@ -24,8 +26,11 @@ module core_config
 
   input  logic        ring_alive,
   output logic        core_alive,
+  input  logic        registers_waiting,
+  output logic        register_held,
 
   output logic        config_loaded,
+  output logic        volume_hold,
   input  logic        volume_header,
   input  logic        walk_start_volume,
   output logic [7:0]  fill_penalty,
@@ -58,13 +63,19 @@ module core_config
   logic request_seen;
   logic ring_alive_seen;
   logic status_acknowledge_seen;
+  logic registers_waiting_seen;
 
-  logic [1:0] volumes_open;
-  logic       register_word;
-  logic       table_word;
-  logic       take_register;
-  logic       take_table;
-  logic [3:0] set_next;
+  logic [1:0]  volumes_open;
+  logic        word_taken;
+  logic        register_word;
+  logic        table_word;
+  logic        take_register;
+  logic        take_table;
+  logic        apply;
+  logic        held_last;
+  logic [3:0]  held_address;
+  logic [23:0] held_data;
+  logic [3:0]  set_next;
 
   logic [9:1][31:0] pending;
 
@@ -90,6 +101,13 @@ module core_config
     .data_out (status_acknowledge_seen)
   );
 
+  synchronizer u_sync_registers_waiting (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .data_in  (registers_waiting),
+    .data_out (registers_waiting_seen)
+  );
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       core_alive <= 1'b0;
@@ -98,8 +116,8 @@ module core_config
     end
   end
 
-  // Register words wait from a volume_start header until the walk of that
-  // tile starts. Two such tiles can be open at once, one filling and one
+  // A held register word waits from a volume_start header until the walk of
+  // that tile starts. Two such tiles can be open at once, one filling and one
   // waiting for its walk, so we count them.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -111,11 +129,23 @@ module core_config
     end
   end
 
-  // incoming word
-  assign register_word = request_seen && !config_acknowledge && config_kind != KIND_TABLE;
-  assign table_word = request_seen && !config_acknowledge && config_kind == KIND_TABLE;
-  assign take_register = register_word && volumes_open == 2'd0 && !volume_header;
+  // incoming word, at most one per request
+  assign register_word = request_seen && ring_alive_seen && !config_acknowledge && !word_taken &&
+                         config_kind != KIND_TABLE;
+  assign table_word = request_seen && ring_alive_seen && !config_acknowledge && !word_taken &&
+                      config_kind == KIND_TABLE;
+  assign take_register = register_word && !register_held;
   assign take_table = table_word && !table_write_valid;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      word_taken <= 1'b0;
+    end else if (!request_seen) begin
+      word_taken <= 1'b0;
+    end else if (take_register || take_table) begin
+      word_taken <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -127,13 +157,53 @@ module core_config
     end
   end
 
+  // Register word hold. The ring side sends no further register word while
+  // register_held is up, so table words keep crossing inside a volume_start
+  // window. A word held when the ring goes into reset is dropped, because the
+  // whole set follows.
+  assign apply = register_held && ring_alive_seen && volumes_open == 2'd0 && !volume_header;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      register_held <= 1'b0;
+    end else if (!ring_alive_seen) begin
+      register_held <= 1'b0;
+    end else if (take_register) begin
+      register_held <= 1'b1;
+    end else if (apply) begin
+      register_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      held_last <= 1'b0;
+      held_address <= 4'd0;
+      held_data <= 24'd0;
+    end else if (take_register) begin
+      held_last <= config_kind == KIND_SET_LAST;
+      held_address <= config_address[3:0];
+      held_data <= config_data[23:0];
+    end
+  end
+
+  // A volume_start header waits for every register word on its way, so the
+  // words of one update go to the same volume.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      volume_hold <= 1'b0;
+    end else begin
+      volume_hold <= register_held || take_register || registers_waiting_seen;
+    end
+  end
+
   // pending copy
   for (genvar index = 1; index <= 9; index++) begin : g_pending
     always_ff @(posedge clk or negedge reset_n) begin
       if (!reset_n) begin
         pending[index] <= config_reset(4'(index));
-      end else if (take_register && config_address[3:0] == 4'(index)) begin
-        pending[index] <= config_data & config_mask(4'(index));
+      end else if (apply && held_address == 4'(index)) begin
+        pending[index] <= {8'd0, held_data} & config_mask(4'(index));
       end
     end
   end
@@ -148,15 +218,15 @@ module core_config
     end else if (!ring_alive_seen) begin
       set_next <= 4'd0;
       config_loaded <= 1'b0;
-    end else if (take_register) begin
-      if (config_kind == KIND_SET_LAST) begin
+    end else if (apply) begin
+      if (held_last) begin
         set_next <= 4'd0;
-        if (set_next == 4'(ADDRESS_SET_LAST) && config_address[3:0] == 4'(ADDRESS_SET_LAST)) begin
+        if (set_next == 4'(ADDRESS_SET_LAST) && held_address == 4'(ADDRESS_SET_LAST)) begin
           config_loaded <= 1'b1;
         end
-      end else if (config_address[3:0] == 4'(ADDRESS_SET_FIRST)) begin
+      end else if (held_address == 4'(ADDRESS_SET_FIRST)) begin
         set_next <= 4'(ADDRESS_SET_FIRST) + 4'd1;
-      end else if (config_address[3:0] == set_next && set_next != 4'd0) begin
+      end else if (held_address == set_next && set_next != 4'd0) begin
         set_next <= set_next + 4'd1;
       end else begin
         set_next <= 4'd0;
@@ -253,11 +323,20 @@ module core_config
     end
   end
 
-  // status sender, one counter per handshake
+  // Status sender, one counter per handshake. The send decision is a flop of
+  // its own that a reset only clears, so the held index and value cannot
+  // change at the assertion of rst_core_n while the ring may still capture
+  // the transfer in flight.
   logic [2:0] next_index;
   logic       send;
 
-  assign send = !status_request && !status_acknowledge_seen;
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      send <= 1'b0;
+    end else begin
+      send <= ring_alive_seen && !status_request && !status_acknowledge_seen && !send;
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

@@ -88,10 +88,14 @@ module register_ring
     end
   end
 
-  // write data capture, least significant byte first
+  // Write data capture, least significant byte first. A read reply uses the
+  // same shift register: the word read at byte 2 is loaded there, and bytes 3
+  // to 5 leave from it, so a status copy refreshed meanwhile cannot tear the
+  // reply.
   logic data_clock;
 
   assign data_byte = in_valid && byte_index >= 3'd2 && byte_index <= 3'd5;
+  assign reply_data = data_byte && packet_match && !packet_write;
 
   // Gated clocks also run during reset, so that a flop whose asynchronous reset
   // was already low at power-up is still reset by the first clock edges.
@@ -106,7 +110,11 @@ module register_ring
     if (!reset_n) begin
       packet_data <= 32'd0;
     end else begin
-      packet_data <= {in_data, packet_data[31:8]};
+      if (reply_data && byte_index == 3'd2) begin
+        packet_data <= {in_data, read_word[31:8]};
+      end else begin
+        packet_data <= {in_data, packet_data[31:8]};
+      end
     end
   end
 
@@ -245,16 +253,7 @@ module register_ring
     endcase
   end
 
-  always_comb begin
-    case (byte_index)
-      3'd2:    read_byte = read_word[7:0];
-      3'd3:    read_byte = read_word[15:8];
-      3'd4:    read_byte = read_word[23:16];
-      default: read_byte = read_word[31:24];
-    endcase
-  end
-
-  assign reply_data = data_byte && packet_match && !packet_write;
+  assign read_byte = byte_index == 3'd2 ? read_word[7:0] : packet_data[7:0];
 
   // output stage
   always_ff @(posedge clk or negedge reset_n) begin

@@ -1,7 +1,9 @@
 // clk_ring side of the two crossings between the ring node and the core. The
 // configuration channel sends the whole register set after either reset, then
 // single register writes and table words, one per four-phase handshake with
-// held data. The status channel brings the core's counters in one at a time.
+// held data. Register words wait while the core holds one, and table words go
+// ahead of them. The status channel brings the core's counters in one at a
+// time.
 module ring_bridge
   import scan_converter_pkg::*;
 (
@@ -30,12 +32,15 @@ module ring_bridge
   output logic                               status_acknowledge,
 
   input  logic                               core_alive,
-  output logic                               ring_alive
+  output logic                               ring_alive,
+  input  logic                               register_held,
+  output logic                               registers_waiting
 );
 
   logic acknowledge_seen;
   logic core_alive_seen;
   logic status_request_seen;
+  logic register_held_seen;
 
   logic       set_active;
   logic [3:0] set_index;
@@ -44,6 +49,8 @@ module ring_bridge
   logic [8:0] table_entry;
 
   logic        channel_idle;
+  logic        send_set;
+  logic        send_register;
   logic        start;
   logic        complete;
   logic [3:0]  dirty_address;
@@ -73,6 +80,13 @@ module ring_bridge
     .data_out (status_request_seen)
   );
 
+  synchronizer u_sync_register_held (
+    .clk      (clk),
+    .reset_n  (reset_n),
+    .data_in  (register_held),
+    .data_out (register_held_seen)
+  );
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       ring_alive <= 1'b0;
@@ -81,7 +95,8 @@ module ring_bridge
     end
   end
 
-  // next transfer: full set, then table word, then single registers
+  // next transfer: full set, then table word, then single registers, with
+  // register words only while the core holds none
   always_comb begin
     dirty_address = 4'd1;
     for (int index = 9; index >= 1; index--) begin
@@ -91,8 +106,11 @@ module ring_bridge
     end
   end
 
+  assign send_set = set_active && !register_held_seen;
+  assign send_register = dirty != 9'd0 && !register_held_seen;
+
   always_comb begin
-    if (set_active) begin
+    if (send_set) begin
       next_kind = set_index == 4'(ADDRESS_SET_LAST) ? KIND_SET_LAST : KIND_REGISTER;
       next_address = {5'd0, set_index};
       next_data = config_words[set_index];
@@ -108,7 +126,7 @@ module ring_bridge
   end
 
   assign channel_idle = !config_request && !acknowledge_seen;
-  assign start = channel_idle && core_alive_seen && (set_active || table_pending || dirty != 9'd0);
+  assign start = channel_idle && core_alive_seen && (send_set || table_pending || send_register);
   assign complete = config_request && acknowledge_seen;
 
   // request and transfer bookkeeping
@@ -132,7 +150,7 @@ module ring_bridge
     end else if (!core_alive_seen) begin
       set_active <= 1'b1;
       set_index <= 4'(ADDRESS_SET_FIRST);
-    end else if (start && set_active) begin
+    end else if (start && send_set) begin
       set_active <= set_index != 4'(ADDRESS_SET_LAST);
       set_index <= set_index + 4'd1;
     end
@@ -169,14 +187,25 @@ module ring_bridge
 
   assign table_busy = table_pending || !core_alive_seen;
 
-  // held transfer data, no reset
+  // Register words still to reach the core. The flag stays up until the core
+  // has acknowledged the last of them, by which time it holds that word.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      registers_waiting <= 1'b1;
+    end else begin
+      registers_waiting <= set_active || dirty != 9'd0 || register_write ||
+                           (config_request && config_kind != KIND_TABLE);
+    end
+  end
+
+  // Held transfer data, no reset. Unlike the other gated groups this clock
+  // stays off during reset, so a word still requested keeps its data until the
+  // core has taken it.
   logic held_clock;
 
-  // Gated clocks also run during reset, so that a flop whose asynchronous reset
-  // was already low at power-up is still reset by the first clock edges.
   clock_gate u_gate_held (
     .clk         (clk),
-    .enable      (start || !reset_n),
+    .enable      (start),
     .scan_enable (scan_enable),
     .gated_clk   (held_clock)
   );
@@ -190,7 +219,7 @@ module ring_bridge
   // status receiver
   logic capture;
 
-  assign capture = status_request_seen && !status_acknowledge;
+  assign capture = status_request_seen && core_alive_seen && !status_acknowledge;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

@@ -117,6 +117,7 @@ module scan_converter #(
 
   // configuration and status
   logic        config_loaded;
+  logic        volume_hold;
   logic        volume_header;
   logic        walk_start_volume;
   logic [7:0]  fill_penalty;
@@ -163,6 +164,8 @@ module scan_converter #(
   logic                              status_acknowledge;
   logic                              core_alive;
   logic                              ring_alive;
+  logic                              registers_waiting;
+  logic                              register_held;
 
   // front end
   beam_input u_beam_input (
@@ -174,6 +177,7 @@ module scan_converter #(
     .beam_tuser        (beam_tuser),
     .beam_tready       (beam_tready),
     .config_loaded     (config_loaded),
+    .volume_hold       (volume_hold),
     .ready             (interpolator_ready),
     .advance           (advance),
     .beat_valid        (beat_valid),
@@ -349,7 +353,10 @@ module scan_converter #(
     .status_acknowledge (status_acknowledge),
     .ring_alive         (ring_alive),
     .core_alive         (core_alive),
+    .registers_waiting  (registers_waiting),
+    .register_held      (register_held),
     .config_loaded      (config_loaded),
+    .volume_hold        (volume_hold),
     .volume_header      (volume_header),
     .walk_start_volume  (walk_start_volume),
     .fill_penalty       (fill_penalty),
@@ -420,7 +427,9 @@ module scan_converter #(
     .status_value           (status_value),
     .status_acknowledge     (status_acknowledge),
     .core_alive             (core_alive),
-    .ring_alive             (ring_alive)
+    .ring_alive             (ring_alive),
+    .register_held          (register_held),
+    .registers_waiting      (registers_waiting)
   );
 
   // scan_in is used only once the flow stitches the chains

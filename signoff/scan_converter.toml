@@ -52,20 +52,26 @@ reason = "four-phase request and acknowledge of the configuration and status cha
 scheme = "reset"
 from = ["u_core_config.core_alive", "u_ring_bridge.ring_alive"]
 modes = ["func"]
-reason = "each flag rises one cycle after its domain leaves reset and falls with that reset; the other domain takes it through a two-flop synchronizer and holds its side of the handshake idle while the flag is low"
+reason = "each flag rises one cycle after its domain leaves reset and falls with that reset; the other domain takes it through a two-flop synchronizer and, while the flag is low, starts no transfer and captures none, while a request already raised stays up with its data held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.register_held", "u_ring_bridge.registers_waiting"]
+modes = ["func"]
+reason = "level flags of the configuration channel, each from a flop through a two-flop synchronizer: register_held stops the ring side from starting a register word while the core holds one, and registers_waiting holds a volume_start header back while register words are on their way; a late sample only delays a transfer or a header by a cycle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_config.status_value", "u_core_config.status_index"]
 to = ["u_ring_bridge.g_status[*].value", "u_ring_bridge.g_status[*].u_gate.u_cell.GATE"]
 modes = ["func"]
-reason = "status word and index are held in clk_core from the status request until the acknowledge; clk_ring captures them only on the synchronized request"
+reason = "status word and index are loaded only by the send flop, which a reset clears and which is set only while no transfer is in flight, so they are held in clk_core from the status request until the acknowledge, across a core reset too; clk_ring captures them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.config_data", "u_ring_bridge.config_address", "u_ring_bridge.config_kind"]
 modes = ["func"]
-reason = "register and table words are held in clk_ring from the configuration request until the acknowledge; clk_core captures them only on the synchronized request"
+reason = "register and table words are loaded only when a request starts and are held in clk_ring until the acknowledge, across a ring reset too, since their clock gate is closed in reset; clk_core takes at most one word per request and only on the synchronized request"
 
 # In shift the functional ports keep the budgets of their functional interface,
 # so every port has a delay in both modes.
