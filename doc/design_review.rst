@@ -106,7 +106,7 @@ change and proved by sign-off's ``equiv`` and ``rtl``.
      - After penalty 40 is written and a volume has run, ``rst_core_n`` alone returns the core to 16
        while a ring read still gives 40.
      - high
-     - After either reset the whole set crosses again, and ``beam_tready`` waits for it. SRAM
+     - After either reset the whole set crosses again, and the next header waits for it. SRAM
        enables take their reset synchronously.
      - reset_core, reset_ring, volumes
    * - DR-9
@@ -180,23 +180,25 @@ change and proved by sign-off's ``equiv`` and ``rtl``.
      - ``rst_ring_n`` in mid-volume clears ``config_loaded``, and if the beam port waited for the
        volume to restart it would hang.
      - high
-     - ``beam_tready`` waits only until the set is held again in ``clk_core``, and the running
-       volume finishes with its old set.
+     - The data beats of the open tile are still taken, and a header closes a short open tile at
+       once, then waits only until the set is held again in ``clk_core``. The running volume
+       finishes with its old set.
      - reset_ring
    * - SR-3
      - A table write accepted on the ring while the core resets is lost, or a write during the reset
        is reported as done.
      - medium
-     - ``TABLE_DATA`` writes are refused while the core is in reset or a table word is still held.
-       An accepted word is held in ``clk_ring`` and sent again after a core reset until
-       acknowledged. The status byte shows accepted or refused.
+     - ``TABLE_DATA`` writes are refused while the ring side sees the core in reset or an accepted
+       word has not started to cross. A word in flight keeps its held data across a core reset and
+       is taken again after it until acknowledged. The status byte shows accepted or refused.
      - reset_core, ring_protocol
    * - SR-4
      - "Applied between volumes" has no single instant, since the fill side works on tile N + 1
        while the read side walks tile N, so the two sides could use different sets.
      - medium
-     - The fill side applies at the volume_start header, the read side at that tile's walk start,
-       and no register word is taken in between.
+     - The fill side applies at the volume_start header, the read side at that tile's walk start.
+       A register word that crosses in between waits in the core's one-word hold, and a
+       volume_start header waits while register words are on their way.
      - volumes
    * - SR-5
      - When ``rst_ring_n`` is released in mid-packet, the node takes a data byte for a header and executes

@@ -205,20 +205,26 @@ Acceptance
 
 ``beam_tready`` comes from a flop. The port feeds a small input buffer of three beats, and
 ``beam_tready`` is 1 while the core is out of reset, ``config_loaded`` is set (see `Configuration
-crossing`_) and the buffer has room for the beats still in flight. With ``LANES`` = 4 a data beat
-leaves the buffer every cycle, so ``beam_tready`` stays 1 through a tile. With ``LANES`` = 2 a data
-beat leaves every second cycle, and ``beam_tready`` falls about every other cycle.
+crossing`_) or a tile is open, and the buffer has room for the beats still in flight. With
+``LANES`` = 4 a data beat leaves the buffer every cycle, so ``beam_tready`` stays 1 through a tile.
+With ``LANES`` = 2 a data beat leaves every second cycle, and ``beam_tready`` falls about every
+other cycle.
 
 A header at the head of the buffer opens its tile when ``config_loaded`` is set and the buffer half
 that the tile needs is free, which is when the walk of the tile two before it has made its last bank
-read. Opening the tile closes the one before it. Until the tile opens, the header stays at the head of
-the buffer, the beats behind it fill the buffer, and then ``beam_tready`` is 0. If the half is free
-when the header arrives, the tile opens at once and no cycle is lost. ``TILE_COUNT`` counts the
-tiles opened.
+read. A header with volume_start also waits while register words are on their way to the core (see
+`Configuration crossing`_). A header that reaches the head of the buffer while the open tile has
+fewer than 512 data beats closes that tile as incomplete at once, whether or not it can open its own
+tile yet. Until its tile opens, the header stays at the head of the buffer, the beats behind it fill
+the buffer, and then ``beam_tready`` is 0. If the half is free when the header arrives, the tile
+opens at once and no cycle is lost, except that a header that closes a short tile opens its own one
+cycle later. ``TILE_COUNT`` counts the tiles opened.
 
 ``beam_tready`` is therefore 0 after a reset of the core until the whole register set has crossed
-from the ring. After a reset of the ring alone, it is 0 from the moment the core sees the ring in
-reset until the set has crossed again, and then the open tile goes on with its old settings.
+from the ring. The core sees a reset of the ring within 4 ``clk_core`` cycles of ``rst_ring_n``
+falling, and a tile that opens before then uses the settings from before the reset. With a tile
+open, its data beats are taken during and after a ring reset, and the next header waits until the
+set has crossed again. The running volume goes on with its old settings.
 
 Framing and incomplete tiles
 ----------------------------
@@ -230,12 +236,13 @@ Each of these events adds one to ``FRAMING_ERROR_COUNT``:
 * a kept data beat with ``beam_tlast`` = 1 that is not data beat 511, or data beat 511 with
   ``beam_tlast`` = 0. The beat is still used.
 
-``beam_tlast`` is ignored on header beats and on dropped beats. A header transferred before the open
-tile has its 512 data beats closes that tile as incomplete. This adds one to
-``INCOMPLETE_TILE_COUNT`` and clears the neighbour store's valid flag. An incomplete tile still
-produces its brick on the voxel port, as 512 voxels of value 0 with the usual ``voxel_tlast`` and
-``voxel_tuser``, and none of them counts as a miss. Its data are not used, and it still advances the
-brick position.
+``beam_tlast`` is ignored on header beats and on dropped beats. A header that reaches the head of
+the input buffer while the open tile has fewer than 512 data beats closes that tile as incomplete at
+once, whether or not it can open its own tile yet (see `Acceptance`_). This adds one to
+``INCOMPLETE_TILE_COUNT`` and clears the neighbour store's valid flag. An incomplete tile is walked
+like any other and produces its brick on the voxel port, as 512 voxels of value 0 with the usual
+``voxel_tlast`` and ``voxel_tuser``, and none of them counts as a miss. Its data are not used, and
+it still advances the brick position.
 
 Voxel port
 ==========
@@ -244,6 +251,10 @@ The voxel port is an AXI4-Stream master. Once ``voxel_tvalid`` is 1 it stays 1, 
 ``voxel_tdata``, ``voxel_tlast`` and ``voxel_tuser`` unchanged, until the renderer takes the voxel.
 Voxels leave in walk order, and bricks in the order of their tiles. ``voxel_tlast`` is 1 on voxel 511
 of every brick, and ``voxel_tuser`` is 1 on voxel 0 of a brick whose tile had volume_start.
+
+Inside a brick, a renderer that holds ``voxel_tready`` at 1 gets a voxel every cycle but for one
+cycle per table write, and between bricks the hand-over leaves a gap (see *Scan converter
+specification*, section "Throughput").
 
 ``voxel_tready`` may stay 0 for any time. No voxel is lost or sent twice. The walker issues a voxel
 only against a free entry of the 64-entry output FIFO, so a stalled renderer stops the walker, then
@@ -432,7 +443,8 @@ own id, it puts the read data into bytes 2 to 5 of a read and ORs these bits int
 
 A write takes effect when its status byte arrives. A packet cut short (``ring_in_valid`` low before
 byte 6) is executed by no node, and a low cycle of ``ring_in_valid`` always starts a new packet.
-Packets addressed to other ids pass unchanged.
+Packets may also follow each other with no low cycle between them, and the byte after byte 6 is then
+byte 0 of the next packet. Packets addressed to other ids pass unchanged.
 
 Registers
 ---------
@@ -496,7 +508,7 @@ Registers are 32 bits. Bits outside the listed fields read as 0.
    * - 0x09
      - ``RANGE_SCALE``
      - RW
-     - 0x0001_7993
+     - 0x0001_799B
      - [17:0] unsigned, 2^18 / K^2
    * - 0x0A
      - ``TABLE_INDEX``
@@ -537,23 +549,26 @@ Registers are 32 bits. Bits outside the listed fields read as 0.
 
 A write is refused (status bit 1, nothing changes) when it goes to ``ID`` or a counter, when it
 writes ``BRICK_SHAPE`` with lx + ly > 9, when it writes ``VOLUME_BRICKS`` with a field of 0, and when
-it writes ``TABLE_DATA`` while the ring side sees the core in reset or still holds an earlier table
-word. A refused ``TABLE_DATA`` write leaves the entry where it was, so the host sends the same
-packet again. Reads of 0x01 to 0x0B return the ring's own copy, which changes when the write packet
-ends.
+it writes ``TABLE_DATA`` while the ring side sees the core in reset or while an accepted table word
+has not yet started to cross. One table word can thus wait while the one before it crosses (see
+`Configuration crossing`_). A refused ``TABLE_DATA`` write leaves the entry where it was, so the
+host sends the same packet again. Reads of 0x01 to 0x0B return the ring's own copy, which changes
+when the write packet ends.
 
 The counters are 32-bit ``clk_core`` counters that wrap, cleared by ``rst_core_n``. They cross to
-``clk_ring`` one after another without end, and a read returns the value last received. Each is
-refreshed at least every 2 us. ``MISS_COUNT`` counts a miss when the geometry unit finds it, so it
-can run ahead of the voxel port by the pipeline and the FIFO. Once the voxel port is idle, every
-counter is exact.
+``clk_ring`` one after another without end, and each of the ring's copies is refreshed at least
+every 2 us, so a read shows the count as it was at most that long before. A read reply takes all
+four data bytes from one value, which is taken from the copy when byte 2 leaves and held for bytes
+3 to 5, so a read returns a value that the core sent, whole. ``MISS_COUNT`` counts a miss when the
+geometry unit finds it. The walker issues at most 65 voxels ahead of the voxel port (the FIFO's 64
+entries and the port register), so ``MISS_COUNT`` runs at most that far ahead. Once the voxel port
+is idle, every counter is exact.
 
 ``ID`` tells software which part it runs on. The base stepping changes only with a new set of base
 layers and the metal stepping with a fix in the metal layers alone, so a part with a metal fix reads
 the device code and base stepping of its base and a new metal stepping.
 
-The reset value of ``RANGE_SCALE`` is the figure for the reset pitches. The exact value of 2^18 / K^2
-is 96,667 (0x0001_799B), which the host writes for a full-precision range.
+The reset value of ``RANGE_SCALE`` is 2^18 / K^2 rounded, 96,667 (0x0001_799B).
 
 Configuration crossing
 ======================
@@ -563,30 +578,50 @@ four-phase request and acknowledge channel with held data carries register words
 into the core, one word per transfer. The ring side sends, in this order of priority:
 
 #. the whole set 0x01 to 0x09 in address order, the last word marked, after either reset,
-#. a held table word,
+#. an accepted table word,
 #. each register written since it was last sent, in ascending address, with its current value.
 
-A register written twice before it is sent crosses once, with the later value. The core keeps a
-pending copy of 0x01 to 0x09 and a flag ``config_loaded``. The flag is cleared by ``rst_core_n`` and
-while the ring is in reset, and it is set when a whole set has arrived in order. From then on every
-register word updates the pending copy.
+A register written twice before it is sent crosses once, with the later value. The core takes
+every register word into a hold of one word as soon as it crosses, and acknowledges it, so a
+register word never blocks the channel. While a word is held, the ring side sends table words but
+no further register word. The held word moves on into the core's pending copy of 0x01 to 0x09 when
+no volume_start tile is waiting for its walk.
+
+The core also keeps a flag ``config_loaded``. The flag is cleared by ``rst_core_n`` and while the
+ring is in reset, and it is set when a whole set has moved into the pending copy in order. From then
+on every register word updates the pending copy.
 
 The core works from two applied copies. The fill side (*P* and *T*) takes the pending copy when a
 tile with volume_start opens. The read side (brick shape, volume, origins, pitches, range scale)
-takes it when the walk of that tile starts. Between these two instants the core takes no register
-word, and the request waits, so both sides switch to the same set. Table words are still taken in
-that window. Until the first tile with volume_start after a core reset, both sides use the reset
-values, so the DMA starts again with a volume_start tile after a core reset.
+takes it when the walk of that tile starts. A held register word waits between these two instants,
+so both sides switch to the same set. An incomplete volume_start tile is walked like any other (see
+`Framing and incomplete tiles`_), so it switches the read side when its zero brick starts. Table
+words cross at any time, inside that window too. Until the first tile with volume_start after a core
+reset, both sides use the reset values, so the DMA starts again with a volume_start tile after a
+core reset.
 
-A register write therefore takes effect with the first volume_start tile that opens after its
-transfer has ended. With nothing held back, one transfer ends within 8 ``clk_ring`` periods
-(2 x 3 ``clk_ring`` and 2 x 3 ``clk_core`` periods of synchronization, 284 ns), so the set of nine
-words crosses within 3 us.
+A header with volume_start waits at the head of the input buffer while a register word is held in
+the core or the ring side still has register words to send (the set after a reset, registers
+written since they were last sent, or a register write packet passing through the node). Register
+writes in packets sent back to back, with no idle cycle between them, therefore reach the same
+volume. While
+volumes stream, a register write is applied with the first volume_start tile that opens more than
+100 ns after the write packet's status byte has left the node, and a volume_start tile that opens
+earlier may still use the old value. A write that comes while a volume_start tile waits for its walk
+holds the next volume_start header back until that walk starts, which takes about one tile period
+with the renderer ready.
+
+While no volume_start tile waits for its walk, the transfer of a register word ends within 8
+``clk_ring`` periods (2 x 3 ``clk_ring`` and 2 x 3 ``clk_core`` periods of synchronization, 284 ns),
+and the set of nine words crosses within 3 us, counted from the release of the later reset. While the
+walker runs, the transfer of a table word takes up to 14 ``clk_ring`` periods, because its
+acknowledge waits for the angle-table write (below), which waits for the walker's free cycle to
+reach the table.
 
 A table word is acknowledged by the core only after the geometry unit has written it. The ring side
-holds an accepted table word until that acknowledge, and sends it again after a core reset, so an
-accepted word is written even if the core is reset meanwhile. Writing the same word twice changes
-nothing.
+keeps one accepted table word until its transfer starts, and the held data keep it from then until
+the acknowledge, across a core reset too, so an accepted word is written even if the core is reset
+meanwhile. Writing the same word twice changes nothing.
 
 Resets
 ======
@@ -609,7 +644,8 @@ Reset of one domain
    * - Beam port
      - open tile and buffered beats lost, ``beam_tready`` 0 until the set has crossed again, then
        beats before the first header are dropped and counted
-     - ``beam_tready`` 0 until the set has crossed again, then the open tile goes on
+     - data beats of the open tile taken during and after the reset, and the next header waits
+       until the set has crossed again
    * - Voxel port
      - voxels in flight lost, the brick being sent ends without ``voxel_tlast``
      - unaffected
@@ -629,7 +665,8 @@ Reset of one domain
      - (0, 0, 0) for the first tile
      - unaffected
    * - Counters
-     - cleared
+     - cleared. The ring answers with the values last received before the reset until the core,
+       out of reset, sends its cleared counters again.
      - the ring's copies read 0 until the core sends them again
    * - Ring registers
      - kept, and writes go on (``TABLE_DATA`` refused while the core is down)
@@ -648,12 +685,14 @@ for the low cycle, one for the byte).
 Minimum length
 --------------
 
-Every flop except the held data of the crossings clears at the assertion, with no clock. The
-length is set by the other domain, which must see the reset and return its side of both channels to
-idle before the reset ends. After the release, a synchronizer starts from its reset value 0 and
-would hide a high level from the other side for two cycles, in which a sender could raise a request
-against an acknowledge that is still high. That transfer would be taken as done without being
-captured.
+Every control flop clears at the assertion, with no clock. Data registers without a reset, the held
+data of the crossings among them, are qualified by flags that do. The held data of both channels
+stay unchanged from request to acknowledge across either reset, and the core takes at most one word
+per request while it is out of reset. The length is set by the other domain, which must see the reset
+and return its side of both channels to idle before the reset ends. After the release, a
+synchronizer starts from its reset value 0 and would hide a high level from the other side for two
+cycles, in which a sender could raise a request against an acknowledge that is still high. That
+transfer would be taken as done without being captured.
 
 For ``rst_core_n``, the ring side must see ``core_alive`` fall (at most 3 ``clk_ring`` periods, up
 to one to the first sampling edge and two for the flop stages), so that it restarts the set. In the same time
@@ -715,30 +754,39 @@ outcome.
    * - Angle table, single port
      - table write from the ring and lookups of the walk
      - the write takes a cycle in which the walker issues nothing. Voxels issued before that cycle
-       use the old word and voxels issued after it the new word.
+       use the old word and voxels issued after it the new word, so of the voxels that leave the
+       port after that cycle at most the walker's lead (see `Registers`_) use the old word.
    * - ``TABLE_INDEX`` and a held table word
      - an index write while a word waits to cross
      - the word keeps the entry it was accepted for
    * - Configuration channel
      - set, table words and register words
-     - one transfer at a time, in the priority order of `Configuration crossing`_
+     - one transfer at a time, in the priority order of `Configuration crossing`_. A register word
+       is taken into the core's hold at once, and while one is held only table words cross.
    * - Register write and apply points
      - a register word arriving between a volume_start tile's opening and its walk start
-     - held back, and applied with the next volume_start tile
+     - acknowledged and kept in the core's hold until that walk starts, then moved into the pending
+       copy, and applied with the next volume_start tile
+   * - Header with volume_start and a held register word
+     - a volume_start header at the head of the input buffer while a register word is held in the
+       core or still to be sent by the ring side
+     - the header waits until no register word is held or left to send, so its tile opens with the
+       new values
    * - Register write and ring read
      - read of a register written earlier
      - returns the ring's copy, whether or not it has crossed
    * - Counters and ring read
-     - counter update and read
-     - the order is free, and the read returns the last value received
+     - counter update during a read reply
+     - the order is free, and the reply returns one value that the core sent, whole (see
+       `Registers`_)
    * - Table write and core reset
      - a ``TABLE_DATA`` write during a core reset, or a held word when the reset comes
-     - refused while the ring side sees the core down. A held word is sent again after the reset
-       until acknowledged.
+     - refused while the ring side sees the core down. A word already requested stays requested
+       with its data and is written after the reset, possibly twice.
    * - Ring reset and held table word
      - ``rst_ring_n`` while a word waits or crosses
      - the word may or may not be written, and the host writes the tables again
    * - Ring reset and open tile
      - ``rst_ring_n`` in mid-volume
-     - ``beam_tready`` waits only until the set has crossed again, and the volume goes on with its
-       old settings
+     - the data beats of the open tile are taken during and after the reset, the next header waits
+       until the set has crossed again, and the volume goes on with its old settings

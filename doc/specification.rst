@@ -67,10 +67,10 @@ starts, because the new settings would change voxels still in flight. That costs
 once per volume, which is negligible at 8,000 tiles per volume. The testbench measures the rate in its workload run and prints it as
 ``FIGURE voxel_rate_mvps``.
 
-With ``LANES`` = 2 a beat takes two cycles, a tile period is at least 1025 cycles, and the rate
-falls to 136.02 x 512 / 1025 = 67.9 M voxels/s, below the requirement. Four lanes are therefore
-built, and synthesis reports both sizes. A table write while the walker runs steals one cycle, which
-matters only while the tables are loaded.
+With ``LANES`` = 2 a beat takes two cycles and the header takes no cycle of its own, so a tile
+period is at least 1024 cycles, and the rate falls to 136.02 x 512 / 1024 = 68.0 M voxels/s, below
+the requirement. Four lanes are therefore built, and synthesis reports both sizes. A table write
+while the walker runs steals one cycle, which matters only while the tables are loaded.
 
 Units
 =====
@@ -147,17 +147,21 @@ Direction recurrence
 --------------------
 
 Everything in a lane is pipelined except the direction recurrence, because dir(c) depends on
-dir(c - 1) and a new sample comes every cycle. The path runs from the registered candidate costs
-(``cost_q`` in ``direction_select``, three 12-bit costs before the penalty), through the penalty
-term selected by dir(c - 1), the three-way minimum and the tie-break, to the registered direction
-(``direction_q``). The requirement gives it four fifths of the period:
+dir(c - 1) and a new sample comes every cycle. The path runs from the registered candidate costs,
+through the penalty term selected by dir(c - 1), the three-way minimum and the tie-break, to the
+registered direction (``direction_q``). The requirement gives it four fifths of the period:
 
     0.8 x 7.352 ns = 5.882 ns.
 
-The constraints state this as a ``set_max_delay`` of 5.882 ns between those registers, so sign-off
-times it at every corner. Pipelining cannot shorten it, so if it fails, the logic between the
-registers is restructured (for example, both penalized and plain costs are registered and dir(c - 1)
-only selects between them).
+Pipelining cannot shorten it, so ``direction_select`` keeps as little as possible inside the loop.
+It registers both the plain and the penalized cost of each candidate (``cost_q`` and
+``penalized_q``, three 12-bit costs each) with the candidates (``candidate_q``) and the flag for the
+first sample of a beam (``first_q``). From these it forms the three-way minimum and the tie-break
+for each of the four cases (no candidate continues dir(c - 1), or candidate 0, 1 or 2 does) before
+dir(c - 1) is known. Inside the loop, dir(c - 1) is only compared with the three candidates and
+selects one of the four outcomes. The constraints bound the paths from ``penalized_q``, ``cost_q``,
+``candidate_q``, ``first_q`` and ``direction_q`` itself to ``direction_q`` with a ``set_max_delay``
+of 5.882 ns, and sign-off times them at every corner.
 
 Neighbour store
 ---------------
@@ -338,13 +342,17 @@ transfer, and the core's counters come back one at a time over a second channel 
 A sender raises a request only while it sees the acknowledge low, the held data registers take no
 reset, and every crossing signal goes through a two-flop ``synchronizer``. On the core side,
 ``core_config`` keeps a pending copy of the settings and the fill-side and read-side applied copies,
-and it sets ``config_loaded`` once a whole set has arrived in order. The rules for when settings take
-effect are in *Scan converter ports and registers*, section "Configuration crossing".
+and it sets ``config_loaded`` once a whole set has reached the pending copy in order. The rules for
+when settings take effect are in *Scan converter ports and registers*, section "Configuration
+crossing".
 
 The settings change only between volumes, and two parts of the core use them at different times.
 The fill side interpolates tile N + 1 while the read side walks tile N. Each side therefore takes the
-pending copy at its own first tile of the new volume, and the core takes no register word from the
-opening of that tile until its walk starts, so that both use the same set.
+pending copy at its own first tile of the new volume. The core takes each register word into a
+hold of one word as soon as it crosses, so that table words never wait behind it, and moves it into
+the pending copy only while no volume_start tile waits for its walk. Both sides therefore use the
+same set. A volume_start header waits while register words are on their way, so that the words of
+one update reach the same volume.
 
 Clocks, resets and modes
 ========================
