@@ -14,7 +14,7 @@ export OUT_DIR := $(BUILD)
 
 .PHONY: test model all synth floorplan pdn place cts groute route eco final gds scan-shift scan-shift-bad four-state four-state-bad utilization utilization-bad signoff picture-final congestion picture check-floorplan check-floorplan-bad early clean \
   clock-tree clock-tree-bad signoff-a signoff-b strip strip-final strip-gds check-strip check-strip-bad utilization-strip scan-shift-strip clock-tree-strip picture-strip views release \
-  eco-rehearsal eco-metal-bad spares spares-bad spares-strip
+  eco-rehearsal eco-metal-bad spares spares-bad spares-strip direction direction-strip direction-bad
 
 all: place
 
@@ -165,8 +165,10 @@ clock-tree-bad: $(BUILD)/final.odb
 
 # Sign-off of both revisions, their views and the project's own checks, from a clean checkout to GDS.
 # With make -j2, revision A's sign-off runs while revision B is built.
-A_VIEWS = $(foreach corner,slow typ fast,$(BUILD)/views/scan_converter_$(corner).lib) $(BUILD)/views/scan_converter.lef $(BUILD)/views/scan_converter.pins
-B_VIEWS = $(foreach corner,slow typ fast,$(BUILD_STRIP)/views/scan_converter_strip_$(corner).lib) $(BUILD_STRIP)/views/scan_converter_strip.lef $(BUILD_STRIP)/views/scan_converter_strip.pins
+A_VIEWS = $(foreach corner,slow typ fast,$(BUILD)/views/scan_converter_$(corner).lib $(BUILD)/views/scan_converter_shift_$(corner).lib) \
+  $(BUILD)/views/scan_converter.lef $(BUILD)/views/scan_converter.pins
+B_VIEWS = $(foreach corner,slow typ fast,$(BUILD_STRIP)/views/scan_converter_strip_$(corner).lib $(BUILD_STRIP)/views/scan_converter_strip_shift_$(corner).lib) \
+  $(BUILD_STRIP)/views/scan_converter_strip.lef $(BUILD_STRIP)/views/scan_converter_strip.pins
 signoff: signoff-a signoff-b
 signoff-a: $(BUILD)/final.gds $(A_VIEWS)
 	bash scripts/signoff_checks.sh scan_converter
@@ -233,6 +235,25 @@ spares-bad: $(BUILD)/final.odb
 	grep -q "FAIL stepping bit 1: no load on either cell of its pair" $(BUILD)/check_spares_bad.log
 	grep -q "FAIL worst reach .* is above 150 um" $(BUILD)/check_spares_bad.log
 
+# Direction recurrence against its 5.882 ns bound at every corner, and on constraints that leave
+# penalized_q out of the bound, which must fail
+direction: $(BUILD)/final.odb
+	for corner in slow typ fast; do CHECK_DB=$(BUILD)/final.odb CHECK_CORNER=$$corner $(OPENROAD) scripts/check_direction.tcl \
+	  > $(BUILD)/direction_$$corner.log 2>&1 || { tail -n 20 $(BUILD)/direction_$$corner.log; exit 1; }; \
+	  grep "^direction recurrence" $(BUILD)/direction_$$corner.log; done
+
+direction-strip: $(BUILD_STRIP)/final.odb
+	for corner in slow typ fast; do CHECK_DB=$(BUILD_STRIP)/final.odb CHECK_CORNER=$$corner $(OPENROAD) scripts/check_direction.tcl \
+	  > $(BUILD_STRIP)/direction_$$corner.log 2>&1 || { tail -n 20 $(BUILD_STRIP)/direction_$$corner.log; exit 1; }; \
+	  grep "^direction recurrence" $(BUILD_STRIP)/direction_$$corner.log; done
+
+direction-bad: $(BUILD)/final.odb
+	rm -rf build/direction_bad && mkdir -p build/direction_bad && cp constraints/*.sdc build/direction_bad/
+	sed -i '/penalized_q/d' build/direction_bad/interface.sdc
+	! CHECK_DB=$(BUILD)/final.odb CHECK_CORNER=slow CHECK_SDC=build/direction_bad/func.sdc $(OPENROAD) \
+	  scripts/check_direction.tcl > build/direction_bad/check.log 2>&1
+	grep -q "FAIL no path from penalized_q\|FAIL .* reached from penalized_q are not bounded" build/direction_bad/check.log
+
 utilization-strip: $(BUILD_STRIP)/final.odb
 	CHECK_DB=$(BUILD_STRIP)/final.odb UTILIZATION_LIMIT=56 $(OPENROAD) scripts/utilization.tcl
 
@@ -292,19 +313,20 @@ eco-metal-bad: $(BUILD)/final.odb
 	grep -q "unreadable.eco line 2: cannot read" build/eco_bad/eco_metal.log
 	grep -q "unreadable.eco line 3: .* has no pin Z" build/eco_bad/eco_metal.log
 
-# Hand-off views of both revisions: Liberty at each corner (a session each), LEF abstract, pin file and
-# the resolved SDC of each mode; GDS, netlist and SPEF are the final stage's own files
-VIEW_FILES := $(foreach rev,scan_converter scan_converter_strip,$(foreach corner,slow typ fast,build/$(rev)/views/$(rev)_$(corner).lib) \
-  build/$(rev)/views/$(rev).lef build/$(rev)/views/$(rev).pins)
+# Hand-off views of both revisions: Liberty of each mode at each corner (a session each), LEF abstract,
+# pin file and the resolved SDC of each mode; GDS, netlist and SPEF are the final stage's own files
+VIEW_FILES := $(A_VIEWS) $(B_VIEWS)
 views: $(VIEW_FILES)
 
 # $(1): build folder, $(2): revision name
 define view_rules
-$(1)/views/$(2)_slow.lib $(1)/views/$(2).pins &: $(1)/final.odb flow/views.tcl flow/outline.tcl $(CONSTRAINTS)
+$(1)/views/$(2)_slow.lib $(1)/views/$(2).pins &: $(1)/final.odb flow/views.tcl flow/corner.tcl flow/outline.tcl $(CONSTRAINTS)
 	OUT_DIR=$(1) VIEW_NAME=$(2) VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(1)/views_slow.log 2>&1
-	OUT_DIR=$(1) VIEW_NAME=$(2) VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(1)/views_shift.log 2>&1
 
-$(1)/views/$(2)_%.lib: $(1)/final.odb flow/views.tcl flow/outline.tcl $(CONSTRAINTS)
+$(1)/views/$(2)_shift_%.lib: $(1)/final.odb flow/views.tcl flow/corner.tcl flow/outline.tcl $(CONSTRAINTS)
+	OUT_DIR=$(1) VIEW_NAME=$(2) VIEW_CORNER=$$* VIEW_MODE=shift $(OPENROAD) flow/views.tcl > $(1)/views_shift_$$*.log 2>&1
+
+$(1)/views/$(2)_%.lib: $(1)/final.odb flow/views.tcl flow/corner.tcl flow/outline.tcl $(CONSTRAINTS)
 	OUT_DIR=$(1) VIEW_NAME=$(2) VIEW_CORNER=$$* VIEW_MODE=func $(OPENROAD) flow/views.tcl > $(1)/views_$$*.log 2>&1
 
 $(1)/views/$(2).lef: $(1)/views/$(2).pins flow/abstract.py
@@ -341,6 +363,7 @@ check-floorplan-bad: $(BUILD)/4_place.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1
 	grep -q "clock gate .* in the south strip" $(BUILD)/check_floorplan_bad.log
 	grep -q "chain 3: after .* reaches 2 scan inputs" $(BUILD)/check_floorplan_bad.log
+	grep -q "utilization above 52%" $(BUILD)/check_floorplan_bad.log
 
 # Constraints and taps before routing
 early: $(BUILD)/4_place.odb

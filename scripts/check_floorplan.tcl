@@ -10,7 +10,9 @@ proc um {value} { expr {$value / $::micron} }
 
 # The flow's outline settings, held to the targets first
 source [file join [file dirname [info script]] .. flow outline.tcl]
-set utilization_limit 0.56
+# Revision A's limit: placement is this revision's alone, since revision B is made from A's routed
+# database and its own utilization check reads B's final database at 56%.
+set utilization_limit 0.52
 if {abs($width - 2 * $height) > 0.01} { fail "bounding box $width x $height um is not 2:1" }
 if {abs(($width - $corner_x) / $width - 0.4) > $site_width / $width} { fail "notch is not 40% of the width" }
 if {abs($corner_y - $height / 2) > 0.01} { fail "notch is not half the height" }

@@ -26,6 +26,8 @@ case $revision in
     step clock_tree_bad make clock-tree-bad
     step spares make spares
     step spares_bad make spares-bad
+    step direction make direction
+    step direction_bad make direction-bad
     ;;
   scan_converter_strip)
     step strip make check-strip
@@ -34,6 +36,7 @@ case $revision in
     step scan_shift_strip make scan-shift-strip
     step clock_tree_strip make clock-tree-strip
     step spares_strip make spares-strip
+    step direction_strip make direction-strip
     ;;
   *)
     echo "unknown revision $revision"

@@ -118,3 +118,15 @@ committed = "views/scan_converter_typ.lib"
 [[rebuilt]]
 built = "build/scan_converter/views/scan_converter_fast.lib"
 committed = "views/scan_converter_fast.lib"
+
+[[rebuilt]]
+built = "build/scan_converter/views/scan_converter_shift_slow.lib"
+committed = "views/scan_converter_shift_slow.lib"
+
+[[rebuilt]]
+built = "build/scan_converter/views/scan_converter_shift_typ.lib"
+committed = "views/scan_converter_shift_typ.lib"
+
+[[rebuilt]]
+built = "build/scan_converter/views/scan_converter_shift_fast.lib"
+committed = "views/scan_converter_shift_fast.lib"

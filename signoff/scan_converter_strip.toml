@@ -126,3 +126,15 @@ committed = "views/scan_converter_strip_typ.lib"
 [[rebuilt]]
 built = "build/scan_converter_strip/views/scan_converter_strip_fast.lib"
 committed = "views/scan_converter_strip_fast.lib"
+
+[[rebuilt]]
+built = "build/scan_converter_strip/views/scan_converter_strip_shift_slow.lib"
+committed = "views/scan_converter_strip_shift_slow.lib"
+
+[[rebuilt]]
+built = "build/scan_converter_strip/views/scan_converter_strip_shift_typ.lib"
+committed = "views/scan_converter_strip_shift_typ.lib"
+
+[[rebuilt]]
+built = "build/scan_converter_strip/views/scan_converter_strip_shift_fast.lib"
+committed = "views/scan_converter_strip_shift_fast.lib"

@@ -13,3 +13,11 @@ proc flop_of {line} { [ord::get_db_block] findInst [string range $line [expr {[s
 set first [flop_of [lindex $chain3 0]]
 set flop [flop_of [lindex $chain3 99]]
 [$flop findITerm SCD] connect [[$first findITerm SCD] getNet]
+
+# Adds 2,500 placed sg13g2_buf_16, 113,400 um2 or about 4.5 points of utilization
+set master [[ord::get_db] findMaster sg13g2_buf_16]
+for {set index 0} {$index < 2500} {incr index} {
+  set inst [odb::dbInst_create $block $master damage_buffer_$index]
+  $inst setLocation [expr {100 * [$block getDbUnitsPerMicron]}] [expr {400 * [$block getDbUnitsPerMicron]}]
+  $inst setPlacementStatus PLACED
+}

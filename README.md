@@ -208,7 +208,7 @@ the block carries no fill shapes (the top's fill must cover its area, doc/integr
 | flow/ | Yosys, OpenROAD and KLayout scripts, one per stage, the strip change and the views |
 | scripts/ | the project's own checks and their drivers, and the generator of sign-off's IR feed points |
 | signoff/ | sign-off configurations of both revisions, the specification's limits, feed points, pending items |
-| views/ | committed hand-off views of both revisions: LEF abstract, Liberty at three corners, pin file |
+| views/ | committed hand-off views of both revisions: LEF abstract, Liberty of both modes at three corners, pin file |
 | runs/ | run table, run records, layout pictures |
 
 ## Tools
@@ -222,7 +222,7 @@ uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and P
     make place              # synthesis, floorplan, power grid, placement (build/scan_converter/)
     make final gds          # clock trees, routes, ECO rounds, clock skew ECO, clock repeaters, long-wire buffers, final database, GDS
     make strip-gds          # revision B from revision A's final database (build/scan_converter_strip/)
-    make views              # LEF, Liberty (slow, typ, fast), pin file and SDC of both revisions
+    make views              # LEF, Liberty of both modes (slow, typ, fast), pin file and SDC of both revisions
     make -j2 signoff        # all of it, then both sign-off runs and the project's own checks
     make eco-rehearsal      # the metal-only ECO rehearsal on revision A's final database and its sign-off
     make release            # after it: signoff run --release on both revisions
@@ -244,7 +244,8 @@ check is seen to fail on a bad input in the same run.
 | Scan shift through every chain of the final netlist (both revisions) | scripts/scan_shift.sh | a bypassed flop |
 | Four-state simulation: no control output unknown after reset (Icarus) | tb/four_state/run.sh | the core reset left out |
 | Utilization of the routed database: 52% (A), 56% (B) | scripts/utilization.tcl | a 40% limit |
-| Floorplan and scan targets on the routed database (A) | scripts/check_floorplan.tcl | a damaged placed copy (CI) |
+| Floorplan and scan targets, utilization at most 52%, on the placed (CI) and the routed database (A) | scripts/check_floorplan.tcl | a damaged placed copy (CI): a clock gate in the strip, a cut chain, 4.5 points more cell area |
+| Direction recurrence at three corners (both revisions): every path from penalized_q, cost_q, candidate_q, first_q and direction_q into direction_q bounded by the 5.882 ns set_max_delay, and its slack | scripts/check_direction.tcl | constraints that leave penalized_q out of the bound |
 | Clock trees at three corners, both modes: slew at every tree pin, skew, insertion, SRAM lead | scripts/clock_tree.tcl | a 50 ps slew limit |
 | Strip change: depth and share, moved share, macros, clock gates, pins, spare and revision cells against revision A | scripts/check_strip.tcl | a moved clock gate, pin and spare cell |
 | Spare islands and stepping field (both revisions): islands, cells per kind, area, tie loads, clocks and chains of the spare flops, worst reach, stepping value | scripts/check_spares.tcl | an island removed and two stepping bits on one net |
