@@ -28,6 +28,10 @@ EXAMPLE_PITCH = 64
 EXAMPLE_VOXELS = 160
 EXAMPLE_SHAPE = (5, 4)
 
+# data beats of the incomplete first tile of open_tile, and the second penalty of one_brick
+OPEN_TILE_BEATS = 511
+ONE_BRICK_PENALTY = 0x0460
+
 
 def example_config(shape=EXAMPLE_SHAPE, pitch=EXAMPLE_PITCH, penalty=16, threshold=4, bricks=None, brick_offset=(0, 0, 0)):
     lx, ly = shape
@@ -340,6 +344,44 @@ def make_volumes(phantom):
     return block
 
 
+def make_open_tile(phantom, short):
+    # the volume's first tile stops one beat short, and the next header closes it
+    config = example_config(bricks=(5, 10, 160), brick_offset=(0, 4, 80))
+    plans = planned_tiles(config, 2)
+    beats = [header_beat(plans[0], 1)]
+    beats.extend(data_beats(phantom.tile(plans[0]))[:OPEN_TILE_BEATS])
+    beats.append(header_beat(plans[1], 0))
+    beats.extend(data_beats(phantom.tile(plans[1])))
+    block = run_case("open_tile", model.configuration_packets(config, TABLES), beats)
+    assert block.status()[4] == 1 and block.status()[3] == 0
+    assert not plans[1]["continuation"]
+    assert block.voxels[model.BRICK_VOXELS:] == short.voxels[model.BRICK_VOXELS:]
+    return block
+
+
+def make_one_brick(phantom):
+    # one-brick volumes of a single tile, before and after a PENALTY write
+    config = example_config(bricks=(1, 1, 1), brick_offset=(0, 4, 80))
+    plans = planned_tiles(config, 1)
+    tile = tile_beats(plans, phantom)
+    ring2 = [model.ring_packet(model.PENALTY, ONE_BRICK_PENALTY)]
+    block = run_case("one_brick", model.configuration_packets(config, TABLES), tile + tile, ring2, len(tile))
+    old, new = block.voxels[:model.BRICK_VOXELS], block.voxels[model.BRICK_VOXELS:]
+    assert sum(1 for a, b in zip(old, new) if a != b) > 100
+    return block
+
+
+def make_far_tiles(phantom):
+    # tiles that start beyond every voxel of their bricks, so every voxel is a miss
+    config = example_config(bricks=(5, 10, 160), brick_offset=(0, 4, 80))
+    plans = planned_tiles(config, 8)
+    for plan in plans:
+        plan["range_origin"] = 1000
+    block = run_case("far_tiles", model.configuration_packets(config, TABLES), tile_beats(plans, phantom))
+    assert block.status()[2] == model.BRICK_VOXELS * len(plans)
+    return block
+
+
 # geometry report
 
 def miss_share(shape, pitch=EXAMPLE_PITCH):
@@ -447,7 +489,8 @@ def main():
 
     summaries = []
     edges_block, edge_seen = make_edges(phantom)
-    for name, block in (("short", make_short(phantom)), ("workload", make_workload(phantom)), ("edges", edges_block),
+    short_block = make_short(phantom)
+    for name, block in (("short", short_block), ("workload", make_workload(phantom)), ("edges", edges_block),
                         ("malformed", make_malformed(phantom)), ("volumes", make_volumes(phantom))):
         summary = case_summary(name, block)
         summaries.append(summary)
@@ -461,6 +504,10 @@ def main():
                  [summary["directions"][d] for d in (-2, -1, 0, 1, 2)], summary["penalty_changed"],
                  summary["penalty_kept"]))
     print("edges features:", ", ".join(edge_seen))
+    for name, block in (("open_tile", make_open_tile(phantom, short_block)), ("one_brick", make_one_brick(phantom)),
+                        ("far_tiles", make_far_tiles(phantom))):
+        print("%-10s tiles %2d voxels %6d status %s" % (name, block.counters[model.TILE_COUNT], len(block.voxels),
+                                                         block.status()))
 
     shares = [(shape, miss_share(shape)) for shape in ((5, 4), (4, 4), (3, 3))]
     errors, inner, arithmetic, walker = geometry_report()
