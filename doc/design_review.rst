@@ -38,6 +38,15 @@ the wrong enable, so spare flops take ungated leaves. An ECO file taken from the
 a fresh synthesis would list far more than the changed cone, so it is written by hand from the RTL
 change and proved by sign-off's ``equiv`` and ``rtl``.
 
+The fixes at the ports (the tile closed by a header at the head of the input buffer, the core's
+one-word hold of register words with the flags ``register_held`` and ``registers_waiting``, whole
+counter replies, and crossing data held across resets) went through a review of the same kind. One
+reviewer read the requirements, *Scan converter ports and registers* and the RTL change, worked the
+resets, the crossings and the closing of a tile cycle by cycle, and ran directed simulations of its
+own. It found no hang, lost word or volume with two sets. Its findings are PF-1 to PF-5. The fixes
+are in the RTL and the documents, and run port_fixes laid out revision A without PF-1 and PF-2,
+which came after it.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 34 22
@@ -286,3 +295,40 @@ change and proved by sign-off's ``equiv`` and ``rtl``.
      - Two sg13g2_antennanp an island. The metal-only stage checks the antenna ratio on the touched
        nets, and a ratio is fixed by a change of layer or a spare diode.
      - sign-off's antenna and frozen base_layers on the rehearsal
+   * - PF-1
+     - The enable of the held data's clock gate in ``ring_bridge`` is ``start``. When ``rst_ring_n``
+       asserts during a transfer, ``config_request`` can clear before ``core_alive_seen``, so
+       ``start`` can pulse, and an edge in that pulse loads the held data while the core may still
+       take the word for two edges.
+     - high
+     - The gate's enable is ``start && reset_n``, so the reset masks the pulse.
+     - none at the ports (a reset race inside one cycle); the enable is low whenever the reset is
+   * - PF-2
+     - Writes of ``PENALTY`` and ``PITCH`` in packets sent back to back reached different volumes:
+       the volume_start header waiting at the head opened in the gap after the first word had been
+       applied and before the second packet ended.
+     - medium
+     - ``registers_waiting`` also covers a register write packet passing through the node, so
+       writes in packets back to back reach one volume.
+     - volumes (writes one at a time); the back-to-back case is not in the bench
+   * - PF-3
+     - "One transfer ends within 8 ``clk_ring`` periods" is false for table words while the walker
+       runs (360 ns of request, 480 ns between requests).
+     - medium
+     - The document gives up to 14 ``clk_ring`` periods for a table word while the walker runs.
+     - ring_protocol, volumes (table words retried at most twice)
+   * - PF-4
+     - "If the half is free when the header arrives, the tile opens at once" is false for a header
+       that closes a short tile, which opens its own tile a cycle later.
+     - medium
+     - The document says so.
+     - malformed, ring_reset
+   * - PF-5
+     - "Every flop except the held data of the crossings clears at the assertion" and "at most one
+       word per request" read as absolute, while data registers without a reset exist and a core
+       reset lets the core take a request that is still up again.
+     - low
+     - The document names control flops and data qualified by flags, and one word per request while
+       the core is out of reset.
+     - none (wording)
+

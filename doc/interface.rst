@@ -575,7 +575,8 @@ Configuration crossing
 
 The ring keeps the registers on ``clk_ring``, and the core works from copies on ``clk_core``. One
 four-phase request and acknowledge channel with held data carries register words and table words
-into the core, one word per transfer. The ring side sends, in this order of priority:
+into the core, one word per transfer. The handshake works at any ratio of the two clock frequencies.
+The ring side sends, in this order of priority:
 
 #. the whole set 0x01 to 0x09 in address order, the last word marked, after either reset,
 #. an accepted table word,
