@@ -20,6 +20,7 @@ module register_ring
   output logic [9:1][31:0]                   config_words,
   output logic                               register_write,
   output logic [3:0]                         register_write_address,
+  output logic                               register_packet,
   output logic                               table_write,
   output logic [8:0]                         table_write_entry,
   output logic [31:0]                        table_data,
@@ -146,6 +147,10 @@ module register_ring
 
   assign register_write = write_accepted && address_config;
   assign register_write_address = packet_address[3:0];
+
+  // A register write on its way through the node, so that writes in packets
+  // sent back to back reach the core for the same volume
+  assign register_packet = in_valid && byte_index >= 3'd2 && packet_match && packet_write && address_config;
   assign table_write = write_accepted && packet_address == ADDRESS_TABLE_DATA;
   assign table_write_entry = table_index;
 

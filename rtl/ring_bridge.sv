@@ -14,6 +14,7 @@ module ring_bridge
   input  logic [9:1][31:0]                   config_words,
   input  logic                               register_write,
   input  logic [3:0]                         register_write_address,
+  input  logic                               register_packet,
   input  logic                               table_write,
   input  logic [8:0]                         table_write_entry,
   input  logic [31:0]                        table_data,
@@ -21,6 +22,7 @@ module ring_bridge
   output logic [STATUS_COUNTERS-1:0][31:0]   status_words,
 
   output logic                               config_request,
+  (* fsm_encoding = "none" *)
   output logic [1:0]                         config_kind,
   output logic [8:0]                         config_address,
   output logic [31:0]                        config_data,
@@ -187,25 +189,27 @@ module ring_bridge
 
   assign table_busy = table_pending || !core_alive_seen;
 
-  // Register words still to reach the core. The flag stays up until the core
-  // has acknowledged the last of them, by which time it holds that word.
+  // Register words still to reach the core, a register write packet in the
+  // node included. The flag stays up until the core has acknowledged the last
+  // of them, by which time it holds that word.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       registers_waiting <= 1'b1;
     end else begin
-      registers_waiting <= set_active || dirty != 9'd0 || register_write ||
+      registers_waiting <= set_active || dirty != 9'd0 || register_write || register_packet ||
                            (config_request && config_kind != KIND_TABLE);
     end
   end
 
   // Held transfer data, no reset. Unlike the other gated groups this clock
   // stays off during reset, so a word still requested keeps its data until the
-  // core has taken it.
+  // core has taken it. The reset term masks the glitch of start that the
+  // reset's own clearing of config_request could give.
   logic held_clock;
 
   clock_gate u_gate_held (
     .clk         (clk),
-    .enable      (start),
+    .enable      (start && reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (held_clock)
   );

@@ -148,6 +148,7 @@ module scan_converter #(
   logic [9:1][31:0]                  config_words;
   logic                              register_write;
   logic [3:0]                        register_write_address;
+  logic                              register_packet;
   logic                              ring_table_write;
   logic [8:0]                        ring_table_entry;
   logic [31:0]                       ring_table_data;
@@ -398,6 +399,7 @@ module scan_converter #(
     .config_words           (config_words),
     .register_write         (register_write),
     .register_write_address (register_write_address),
+    .register_packet        (register_packet),
     .table_write            (ring_table_write),
     .table_write_entry      (ring_table_entry),
     .table_data             (ring_table_data),
@@ -412,6 +414,7 @@ module scan_converter #(
     .config_words           (config_words),
     .register_write         (register_write),
     .register_write_address (register_write_address),
+    .register_packet        (register_packet),
     .table_write            (ring_table_write),
     .table_write_entry      (ring_table_entry),
     .table_data             (ring_table_data),
