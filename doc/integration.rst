@@ -374,9 +374,9 @@ Liberty and pin files are committed in views/ and sign-off compares them with th
      - build/scan_converter/views/scan_converter_{func,shift}.sdc
      - build/scan_converter_strip/views/scan_converter_strip_{func,shift}.sdc
 
-The func-mode models hold ``scan_en`` and ``test_mode`` at 0 and have no arcs of ``scan_in`` and
-``scan_out``. The shift-mode models hold both at 1, with both clocks at 40 ns, and carry the arcs of
-``scan_in`` and ``scan_out`` for the top's test timing. Neither has an arc of ``scan_en`` or
-``test_mode``, whose values each mode fixes. The SDC files are the block's constraints with every port budget resolved against the routed
+The func-mode models hold ``scan_en`` and ``test_mode`` at 0, so ``scan_in`` has no arc there. The
+shift-mode models hold both at 1, with both clocks at 40 ns, and carry the setup and hold arcs of
+``scan_in`` and the clock-to-output arcs of ``scan_out`` at the shift clocks, for the top's test timing.
+Neither has an arc of ``scan_en`` or ``test_mode``, whose values each mode fixes. The SDC files are the block's constraints with every port budget resolved against the routed
 clock trees. Both revisions share the cell name ``scan_converter``. The SRAMs are timed by the kit's
 Liberty views at each of the three corners.

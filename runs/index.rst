@@ -184,6 +184,16 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - 0 (A, first final)
      - 1.31 (51.74%, A)
      - eco_ready.rst
+   * - port_fixes
+     - fixes at the ports: revision A to sign-off (failed ``rtl`` on a recoded ``config_kind``,
+       ``rebuilt``); revision B's strip stage
+     - +0.463 (A)
+     - 0 (A)
+     - +0.059 (A)
+     - 0 (A)
+     - 0 (A)
+     - 1.31 (51.87%, A)
+     - port_fixes.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two

@@ -51,6 +51,13 @@ Liberty views, which come from run eco_ready's rebuilt revision A for release 1.
 lists what that run must still renew: the recorded figures of both revisions, revision B's views and the ECO
 rehearsal's first record row.
 
+**Fixes at the ports are in progress and not released** (section "Fixes at the ports" below). Four
+defects found at the ports are mended in the RTL, each with a test in the testbench, and the direction
+recurrence, CI's utilization limit and the shift-mode timing model are held as the specification
+asks. Development run `port_fixes` (runs/port_fixes.rst) took revision A to sign-off, which failed
+only `rtl` (mended since) and `rebuilt`; revision B reached its strip stage. signoff/pending lists
+both, beside the rows of release 1.2.
+
 ## Releases
 
 | Release | Commit | Run | What it brought |
@@ -118,6 +125,45 @@ two nets that the rounds left without a wire, and clk_core's port net at 150.8 p
 | Spare islands, cells, area, worst reach | none | 70, 1,260, 18,416 um2 (0.73 points), 227 um | same | about 70, 250 um |
 | Strip stage of B: moved share without / with fill | 1.17% / 7.50% | 1.11% / 7.03% (before B's rounds) | not built | 20% |
 
+## Fixes at the ports
+
+Running the block from its ports against *Scan converter ports and registers* found four defects, and a
+review of the constraints and checks found three targets held more loosely than the specification asks.
+All seven are mended, each defect with a test in the testbench that fails on commit 68382a5 and passes
+on the mended RTL. The documents state the rules as built.
+
+| Defect | Mend | Test (run of the bench) |
+|---|---|---|
+| `rst_ring_n` while an incomplete volume_start tile was open stopped the block for good: its walk waited for the set, which waited for that walk | a header that reaches the head of the input buffer closes a short open tile at once, whether or not it can open its own tile yet (rtl/beam_input.sv) | ring_reset: open tile at 100, 300 and 511 beats |
+| a register word that crossed between a volume_start tile's opening and its walk start stayed on the channel and blocked every table word, for good with one-brick volumes or a waiting DMA | the core takes every register word into a one-word hold and moves it into the pending copy while no volume_start tile waits for its walk; `register_held` stops further register words, `registers_waiting` holds volume_start headers back while register words are on their way (rtl/core_config.sv, rtl/ring_bridge.sv) | ring_protocol: table writes while a walk waits, and a reload after `rst_ring_n` with the DMA waiting; volumes: one-brick volumes with PENALTY writes |
+| a counter read that met a refresh returned bytes of two values | a read reply takes its word into the data shift register at byte 2 (rtl/register_ring.sv) | core_reset: MISS_COUNT read during an all-miss stream |
+| held crossing data changed during a reset, so a transfer in flight at `rst_core_n` could land as index 0 with value 0 | status index and value load only on a send flop that a reset clears; the held data's clock gate is closed in reset; capture and take wait for the other side's alive flag; one word per request | core_reset: counters read during `rst_core_n` at 16 phases of the status handshake |
+
+| Target | Mend | Check and its bad input |
+|---|---|---|
+| direction recurrence, 5.882 ns at every corner | the `set_max_delay` starts at `penalized_q`, `cost_q`, `candidate_q`, `first_q` and `direction_q` (constraints/interface.sdc) | scripts/check_direction.tcl at three corners on both revisions; constraints without `penalized_q` |
+| CI's utilization limit | revision A's placed database held to 52% (was 56%) | scripts/check_floorplan.tcl; 4.5 points of added cell area |
+| timing model of scan shift | Liberty views in shift mode at three corners, compared by sign-off like the func-mode views | sign-off's `rebuilt` |
+
+An adversarial review of the change (doc/design_review.rst, PF-1 to PF-5) found no hang, lost word or
+volume with two sets, and five faults, which are fixed: a glitch of the held data's clock enable at a
+ring reset, writes in packets sent back to back that could reach two volumes, and three statements of the
+documents.
+
+Run `port_fixes` (runs/port_fixes.rst) laid out revision A with the mended RTL of commit 6c7cbfe, before
+PF-1 and PF-2. Its revision A ended SIGNOFF FAIL with 28 checks passed and every own check passed (13 of 13): setup
++0.463 ns func and +0.837 ns shift, hold +0.059 ns, direction recurrence +0.701 / +2.670 / +3.845 ns
+against 5.882 ns (slow / typical / fast, worst from `penalized_q`), clk_core skew 0.406 ns, clock-pin
+slew 144.6 ps, clock power 18.07 mW, power 68.55 mW, utilization 51.87%. It failed `rebuilt` (views/ has
+no shift-mode views yet) and `rtl`: Yosys had recoded the held `config_kind` as an FSM, which commit
+7e94c54 prevents and which no layout has been checked with yet. Revision B reached its strip stage
+(1.19% of cells moved, 7.19% with fill, scripts/check_strip.tcl passed). Both revisions still need
+one clean `make signoff` at one commit.
+
+The ECO rehearsal's patch and ECO file (tests/cases/eco_rehearsal/) were written for the layout of
+commit 68382a5 (run eco_ready), whose spare pins and nets they name. `make eco-rehearsal` runs them at that
+commit and is part of neither `make signoff` nor CI.
+
 ## ECO procedure
 
 A fix is made as follows, and `make eco-rehearsal` does each step for a sample change.
@@ -160,6 +206,7 @@ timed by the kit's Liberty views at every corner. Clock figures are at the slow 
 |---|---|---|---|---|---|
 | Sign-off and own checks | SIGNOFF PASS | PASS (30), own 10 of 10; release bars PASS (31) | PASS (30), own 10 of 10; release bars PASS (31) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) |
 | clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.412 ns, TNS 0 (shift +0.971) | +0.280 ns, TNS 0 (shift +0.902) | +0.360 ns, TNS 0 (shift +0.821) | +0.381 ns, TNS 0 (shift +0.804) |
+| Direction recurrence, every corner (scripts/check_direction.tcl) | slack >= 0 against 5.882 ns from penalized_q, cost_q, candidate_q, first_q, direction_q | not measured (the bound then started at cost_q and direction_q only) | not measured (as 1.0) | not measured | not measured |
 | Hold, both modes, every corner | slack >= 0 | +0.051 ns (shift, fast; func +0.081) | +0.031 ns (shift and func, fast) | +0.067 ns (shift, fast; func +0.075) | +0.066 ns (shift and func, fast) |
 | Slew, capacitance, fanout | kit limits | pass | pass | pass | pass |
 | Clock-tree pin slew, own check | 150 ps at every corner | 138.7 / 93.1 / 64.0 ps | 148.9 / 106.9 / 92.6 ps | 139.8 / 90.9 / 65.5 ps | 139.9 / 98.2 / 88.2 ps |
@@ -181,7 +228,7 @@ timed by the kit's Liberty views at every corner. Clock figures are at the slow 
 | DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass | pass | pass | pass |
 | Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | (revision A's RTL) | (revision A's RTL) |
 | Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs | pass, and both fail on their bad inputs | scan: 8 chains shift | scan: 8 chains shift |
-| Hand-off views | LEF, Liberty x3, pin file | equal to the rebuilt ones (`rebuilt`) | committed in views/, equal to the rebuilt ones (`rebuilt`) | equal to the rebuilt ones | committed in views/, equal to the rebuilt ones |
+| Hand-off views | LEF, Liberty x3 (func; shift-mode x3 from the fixes at the ports on), pin file | equal to the rebuilt ones (`rebuilt`) | committed in views/, equal to the rebuilt ones (`rebuilt`) | equal to the rebuilt ones | committed in views/, equal to the rebuilt ones |
 
 The mutant and coverage figures are those of `make signoff`, which adds the extra bench run `incomplete_wrap`. At
 `--release`, which counts the design's own bench alone, the control mutant `low_full[4]` of core_config.sv:242
