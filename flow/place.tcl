@@ -151,13 +151,41 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 puts "buffer chains: [remove_buffer_chains 10] followers removed"
 
+# Cells in the notch
+# The notch has no rows, but the global placer can leave loosely tied cells in it, such as the
+# CORDIC tag delay lines, and repair can put buffers there on nets that pass the inner corner. One
+# run had 33 cells there, a flop 576 um from the edge, out of the detailed placer's reach (DPL-0036).
+# Each such cell moves to the nearer of the two inner edges before legalization.
+proc leave_notch {} {
+  set notch_x [um $::corner_x]
+  set notch_y [um $::corner_y]
+  set moved 0
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set west [expr {[$box xMax] - $notch_x}]
+    set south [expr {[$box yMax] - $notch_y}]
+    if {$west <= 0 || $south <= 0} continue
+    lassign [$inst getLocation] x y
+    if {$west < $south} {
+      $inst setLocation [expr {$x - $west}] $y
+    } else {
+      $inst setLocation $x [expr {$y - $south}]
+    }
+    incr moved
+  }
+  puts "notch: $moved cells moved out"
+}
+
 # Detailed placement, then setup repair again on the legal placement, which moves cells by a few
 # microns but long nets by more, and the slew and capacitance that the resizing changed
+leave_notch
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2
 puts "buffer chains: [remove_buffer_chains 10] followers removed"
 repair_design -slew_margin 20 -cap_margin 20
+leave_notch
 detailed_placement
 optimize_mirroring
 foreach gate $clock_gates { $gate setPlacementStatus PLACED }
