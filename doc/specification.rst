@@ -8,7 +8,8 @@ beam density with an edge-directed synthetic beam between every two acquired one
 output voxel a geometry unit finds the range, beam and plane that it came from. A trilinear
 interpolator then reads the eight neighbours and sends one 8-bit voxel per cycle. The block is built
 flat in IHP SG13G2, runs at 136.02 MHz on ``clk_core`` with a register ring on its own 25 MHz
-``clk_ring``. Synthesis maps it to 60,080 cells, the 11 SRAMs included, of which 10,597 are flops.
+``clk_ring``. Synthesis maps it to 60,322 cells, the 11 SRAMs included, of which 10,634 are flops
+(run release_1_2).
 That is almost twice the plan's estimate of about 32,000 cells, mostly because the two CORDICs take
 one iteration per stage and the lanes keep wide sample windows (run record *Synthesis with four and
 two lanes*).
@@ -18,8 +19,10 @@ converter ports and registers*. This document explains the design behind it and 
 
 The RTL is frozen since the second full pass (run second_pass), and the outline with it (section
 *Outline*). A later RTL change needs a reason from a report, a review finding or a failing test, and
-is recorded with it. Release 1.2 made one such change, the stepping field in ``ID`` (see `Spare
-cells and stepping field`_).
+is recorded with it. Release 1.2 made two such changes, the stepping field in ``ID`` (see `Spare
+cells and stepping field`_) and the fixes at the ports (the closing of a short tile, the one-word
+hold of register words, whole counter replies and crossing data held across resets), each with a
+test in the bench.
 
 Data flow
 =========
@@ -117,7 +120,7 @@ Units
      - kit cells or a macro behind one interface each
      -
 
-The per-unit figures are the plan's estimates. Synthesis of the whole block gives 60,080 cells
+The per-unit figures are the plan's estimates. Synthesis of the whole block gives 60,322 cells
 against their sum of about 32,000, and the geometry unit is the largest part.
 
 The SRAMs are eight two-port 256 x 32 banks (RM_IHPSG13_2P_256x32_c2_bm_bist), two single-port

@@ -99,6 +99,11 @@ if {[catch {
 } message]} {
   if {![string match "*RSZ-0074*" $message]} { error $message }
   puts "eco: repair on the extracted parasitics stopped ($message), placement's estimate goes on"
+  # The stopped repair leaves new nets that the incremental route does not hold, and in run
+  # port_fixes_2's fourth round the buffer-chain removal below then stopped on one of them (GRT-0013).
+  # The incremental route is closed and opened again, so that it holds every net.
+  global_route -end_incremental
+  global_route -start_incremental
 }
 
 # The nets that the repair makes have no extracted parasitics, and the resizer takes them for
