@@ -91,6 +91,7 @@ unset_case_analysis $test_inputs
 # extracted wire reaches both), and the error stopped the round. Such a round goes on with the
 # repair on placement's estimate below, keeping what this one had done. (Estimating from placement
 # before reading the SPEF instead left the timer's parasitics inconsistent, EST-0104.)
+set repair_stopped 0
 if {[catch {
   repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -99,11 +100,7 @@ if {[catch {
 } message]} {
   if {![string match "*RSZ-0074*" $message]} { error $message }
   puts "eco: repair on the extracted parasitics stopped ($message), placement's estimate goes on"
-  # The stopped repair leaves new nets that the incremental route does not hold, and in run
-  # port_fixes_2's fourth round the buffer-chain removal below then stopped on one of them (GRT-0013).
-  # The incremental route is closed and opened again, so that it holds every net.
-  global_route -end_incremental
-  global_route -start_incremental
+  set repair_stopped 1
 }
 
 # The nets that the repair makes have no extracted parasitics, and the resizer takes them for
@@ -114,6 +111,13 @@ if {[catch {
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# After a stopped repair, the incremental route does not hold the nets that this repair makes, and
+# in run port_fixes_2's fourth round removing a buffer on one stopped the round (GRT-0013). The
+# incremental route is then closed, which routes them, and opened again.
+if {$repair_stopped} {
+  global_route -end_incremental
+  global_route -start_incremental
+}
 puts "buffer chains: [remove_buffer_chains 10] followers removed"
 repair_timing -hold -hold_margin 0.05
 read_sdc constraints/shift.sdc
