@@ -41,11 +41,19 @@ proc restore_fill_names {} {
 # detailed routes still break get diodes in place of fillers, and the router connects them, up to
 # three rounds. The diodes' incremental global route allows congestion, or it marks the guides
 # congested and the detailed router refuses them (DRT-0352, strip trial).
+# The antenna repair sets each gate that it protects to PLACED once its diodes are placed, fixed
+# cells too: in run port_fixes_2's route stage a spare flop on a clock leaf lost its FIRM status so.
+# Every cell that was fixed before the repair is fixed again after it.
 proc fill_and_route {stage drc_report} {
   filler_placement -prefix "FILL_${stage}_" $::fill_masters
   global_connect
   check_placement -verbose
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  set fixed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isBlock] || [[$inst getMaster] getName] in $::fill_masters} continue
+    if {[$inst getPlacementStatus] eq "FIRM"} { lappend fixed [$inst getName] }
+  }
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
@@ -53,6 +61,15 @@ proc fill_and_route {stage drc_report} {
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   }
+  set unfixed 0
+  foreach name $fixed {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+      incr unfixed
+    }
+  }
+  puts "antennas: $unfixed fixed cells fixed again"
   check_placement -verbose
   route_unrouted $drc_report
   restore_fill_names
