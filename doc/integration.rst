@@ -323,10 +323,10 @@ revision A, since the strip change keeps the netlist, so software cannot tell th
 by ``ID``.
 
 The Liberty views of both revisions and the latency table in section "Clocks" are issued again for
-release 1.2, since the spare flops, the stepping field and the tree change the latencies. Revision A's
-Liberty views already come from release 1.2's flow (run eco_ready, registers at 3.152 to 3.563 ns at
-the slow corner against 3.024 to 3.414 ns in release 1.1), while revision B's views and the table
-are still release 1.1's until release 1.2's run.
+release 1.2, since the spare flops, the stepping field, the fixes at the ports and the tree change
+the latencies. Revision A's Liberty views of both modes already come from release 1.2's RTL and flow
+(run port_fixes_2, registers at 3.239 to 3.700 ns at the slow corner against 3.024 to 3.414 ns in
+release 1.1), while revision B's views and the table are still release 1.1's until release 1.2's run.
 
 Release 1.2 also removes the top row of the east arm under the notch (y = 729.54 to 733.32 um, from
 the inner corner at x = 1760.16 um to about 2508 um), since its VSS rail lies on the notch edge,

@@ -194,6 +194,17 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - 0 (A)
      - 1.31 (51.87%, A)
      - port_fixes.rst
+   * - port_fixes_2
+     - fixes at the ports, final RTL: revision A to sign-off (27 passed; ``rtl`` and ``record``
+       failed only on pending rows left with nothing to cover, ``rebuilt`` on the earlier views;
+       own checks 12 of 13, spares); revision B's build
+     - +0.325 (A)
+     - 0 (A)
+     - +0.039 (A)
+     - 0 (A)
+     - 0 (A)
+     - 1.31 (51.96%, A)
+     - port_fixes_2.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two

@@ -1,18 +1,18 @@
 name,figure,value
 scan_converter,bench_voxel_rate_mvps,128.63
-scan_converter,cell_area_um2,1.2849e+06
+scan_converter,cell_area_um2,1.31041e+06
 scan_converter,core_area_um2,4.30207e+06
 scan_converter,die_area_um2,4.30207e+06
-scan_converter,excepted_endpoints,1612
+scan_converter,excepted_endpoints,1056
 scan_converter,exceptions,13
-scan_converter,hold_slack_ns,0.031191
+scan_converter,hold_slack_ns,0.039399
 scan_converter,max_delays_ns,13.234
 scan_converter,period_ns,7.352
-scan_converter,power_mw,66.4541
-scan_converter,setup_slack_ns,0.280195
-scan_converter,synth_cells,59988
-scan_converter,timed_endpoints,46164
-scan_converter,wire_length_um,4.13137e+06
+scan_converter,power_mw,68.0491
+scan_converter,setup_slack_ns,0.324816
+scan_converter,synth_cells,60311
+scan_converter,timed_endpoints,46668
+scan_converter,wire_length_um,4.09194e+06
 scan_converter_strip,bench_voxel_rate_mvps,128.63
 scan_converter_strip,cell_area_um2,1.28932e+06
 scan_converter_strip,core_area_um2,4.12466e+06

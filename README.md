@@ -15,7 +15,7 @@ ring on its own 25 MHz clock. Revision A is the first stepping's full L outline.
 The pictures are the final databases of run `signoff_1_1` (runs/signoff_1_1.rst), one `make -j2 signoff` from a
 clean checkout with an empty build folder: standard cells by unit, the eight banks on their side, the two angle tables
 and the neighbour store in grey, the notch and the rows under the plane table in white. Revision B lacks the 16 rows at
-the south edge. The RTL is frozen, apart from release 1.2's stepping field.
+the south edge. The RTL is frozen, apart from release 1.2's stepping field and fixes at the ports.
 
 **Release 1.1** is commit 610f1c3: its committed files rebuilt both revisions, their views and both sign-off runs in
 run `signoff_1_1`, one `SIGNOFF_ARGS=--record make -j2 signoff` from a clean checkout with an empty build folder, in
@@ -40,23 +40,18 @@ bottom edge by the strip changes their sorting, and a fourth pin's order beside 
 tried again with signoff 1.6d on this run's revision B). The same check finds every pin's shape unchanged, and
 scripts/check_strip.tcl stands in: the 50 west, north, east and notch pins are unchanged against revision A.
 
-**Release 1.2 is in progress and not released.** It adds spare-cell islands, a metal-programmable stepping field and
-a metal-only ECO stage to both revisions (section "Release 1.2: ECO readiness" below). Its development run
-`eco_ready` (runs/eco_ready.rst) built revision A to GDS: the first final database failed sign-off on two open
-nets and missed the clock-pin slew by 0.8 ps, both from flow faults that the flow now fixes, and revision A
-built again from round 6_9 with the fixes passed every sign-off check that was run again on it (16, DRC and the
-function checks not among them) and the project's clock-tree, spare and utilization checks. Revision B reached
-its strip stage only. Release 1.1 below stays the latest release. views/ holds its views, except revision A's
-Liberty views, which come from run eco_ready's rebuilt revision A for release 1.2's run to compare. signoff/pending
-lists what that run must still renew: the recorded figures of both revisions, revision B's views and the ECO
-rehearsal's first record row.
-
-**Fixes at the ports are in progress and not released** (section "Fixes at the ports" below). Four
-defects found at the ports are mended in the RTL, each with a test in the testbench, and the direction
-recurrence, CI's utilization limit and the shift-mode timing model are held as the specification
-asks. Development run `port_fixes` (runs/port_fixes.rst) took revision A to sign-off, which failed
-only `rtl` (mended since) and `rebuilt`; revision B reached its strip stage. signoff/pending lists
-both, beside the rows of release 1.2.
+**Release 1.2 is in progress and not released.** It adds spare-cell islands, a metal-programmable stepping field
+and a metal-only ECO stage to both revisions (section "Release 1.2: ECO readiness" below), and the fixes at the
+ports (section "Fixes at the ports"): four defects mended in the RTL, each with a test in the testbench, and the
+direction recurrence, CI's utilization limit and the shift-mode timing model held as the specification asks. Run
+`port_fixes_2` (runs/port_fixes_2.rst) was started as its release run at commit 7fb2c1b. A fault of the ECO rounds
+stopped it, and it went on from that round at commit 9675809, so it is a development run. Its revision A passed
+every sign-off check in substance: SIGNOFF FAIL with 27 passed, where `rtl` and `record` failed only because their
+pending rows had nothing left to cover, and `rebuilt` was open on views/ from an earlier run, which now holds this
+run's views and passes. Of the project's own checks, 12 of 13 passed: scripts/check_spares.tcl failed on one spare
+flop that the route stage's antenna repair had left unfixed, which commit 3010f0b mends. Revision B was still being
+built when this was written. Release 1.1 below stays the latest release. views/ holds revision A's views of run
+port_fixes_2 (both modes, three corners) and revision B's of release 1.1. signoff/pending lists what is open.
 
 ## Releases
 
@@ -150,15 +145,16 @@ volume with two sets, and five faults, which are fixed: a glitch of the held dat
 ring reset, writes in packets sent back to back that could reach two volumes, and three statements of the
 documents.
 
-Run `port_fixes` (runs/port_fixes.rst) laid out revision A with the mended RTL of commit 6c7cbfe, before
-PF-1 and PF-2. Its revision A ended SIGNOFF FAIL with 28 checks passed and every own check passed (13 of 13): setup
-+0.463 ns func and +0.837 ns shift, hold +0.059 ns, direction recurrence +0.701 / +2.670 / +3.845 ns
-against 5.882 ns (slow / typical / fast, worst from `penalized_q`), clk_core skew 0.406 ns, clock-pin
-slew 144.6 ps, clock power 18.07 mW, power 68.55 mW, utilization 51.87%. It failed `rebuilt` (views/ has
-no shift-mode views yet) and `rtl`: Yosys had recoded the held `config_kind` as an FSM, which commit
-7e94c54 prevents and which no layout has been checked with yet. Revision B reached its strip stage
-(1.19% of cells moved, 7.19% with fill, scripts/check_strip.tcl passed). Both revisions still need
-one clean `make signoff` at one commit.
+Run `port_fixes` (runs/port_fixes.rst) laid out revision A with the RTL of commit 6c7cbfe, before PF-1 and
+PF-2. Run `port_fixes_2` (runs/port_fixes_2.rst) laid out revision A with the final RTL (commit 7e94c54) and
+took it through sign-off: 27 checks passed, `rtl` among them in substance (its only failed item was the pending
+row that it no longer needed), setup +0.325 ns func and +1.269 ns shift, hold +0.039 ns, direction recurrence
++1.158 / +2.919 / +3.946 ns against 5.882 ns (slow / typical / fast, worst from `penalized_q`), clock power
+17.74 mW, power 68.05 mW, utilization 51.96%. Two flow faults that it met are mended: cells that the global
+placer left in the notch (commit 7fb2c1b, which CI had failed on) and an ECO round that stopped on a net that
+the incremental global route did not hold (commit 9675809). A third, a spare flop left unfixed by the antenna
+repair, is mended in commit 3010f0b, which no run has built yet. clk_core's skew at the slow corner, 0.462 ns,
+is 12 ps over release 1.1's 0.45 ns. Both revisions still need one clean `make signoff` at one commit.
 
 The ECO rehearsal's patch and ECO file (tests/cases/eco_rehearsal/) were written for the layout of
 commit 68382a5 (run eco_ready), whose spare pins and nets they name. `make eco-rehearsal` runs them at that
@@ -199,36 +195,37 @@ the least. Its sign-off ended SIGNOFF FAIL with 27 checks passed, `frozen` (0 ch
 
 Figures come from `signoff run signoff/scan_converter.toml --record` and `signoff run
 signoff/scan_converter_strip.toml --record` (runs/signoff.csv) and the project's own scripts on the final databases
-of run `release_1_0` (release 1.0, commit f259181) and run `signoff_1_1` (release 1.1, commit 610f1c3). The SRAMs are
+of run `release_1_0` (release 1.0, commit f259181), run `signoff_1_1` (release 1.1, commit 610f1c3) and, for
+revision A of release 1.2's RTL, development run `port_fixes_2` (commit 9675809). The SRAMs are
 timed by the kit's Liberty views at every corner. Clock figures are at the slow / typical / fast corner.
 
-| Target (specification) | Required | A, 1.0 | A, 1.1 | B, 1.0 | B, 1.1 |
-|---|---|---|---|---|---|
-| Sign-off and own checks | SIGNOFF PASS | PASS (30), own 10 of 10; release bars PASS (31) | PASS (30), own 10 of 10; release bars PASS (31) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) |
-| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.412 ns, TNS 0 (shift +0.971) | +0.280 ns, TNS 0 (shift +0.902) | +0.360 ns, TNS 0 (shift +0.821) | +0.381 ns, TNS 0 (shift +0.804) |
-| Direction recurrence, every corner (scripts/check_direction.tcl) | slack >= 0 against 5.882 ns from penalized_q, cost_q, candidate_q, first_q, direction_q | not measured (the bound then started at cost_q and direction_q only) | not measured (as 1.0) | not measured | not measured |
-| Hold, both modes, every corner | slack >= 0 | +0.051 ns (shift, fast; func +0.081) | +0.031 ns (shift and func, fast) | +0.067 ns (shift, fast; func +0.075) | +0.066 ns (shift and func, fast) |
-| Slew, capacitance, fanout | kit limits | pass | pass | pass | pass |
-| Clock-tree pin slew, own check | 150 ps at every corner | 138.7 / 93.1 / 64.0 ps | 148.9 / 106.9 / 92.6 ps | 139.8 / 90.9 / 65.5 ps | 139.9 / 98.2 / 88.2 ps |
-| Skew, clk_core registers | 0.60 / 0.45 / 0.35 ns (1.1: 0.45 ns slow) | 0.510 / 0.321 / 0.215 ns | 0.390 / 0.254 / 0.181 ns | 0.510 / 0.324 / 0.218 ns | 0.439 / 0.270 / 0.191 ns |
-| SRAM clock lead | 0.90 ns slow (1.1: at most 1.83), 0.35 ns fast | 1.831 / 1.112 / 0.729 ns | 1.607 / 0.976 / 0.635 ns | 1.917 / 1.174 / 0.776 ns | 1.732 / 1.055 / 0.689 ns |
-| Insertion delay, clk_core registers | reported (1.1: at most 3.0 ns slow) | 3.497-4.007 / 2.199-2.520 / 1.494-1.710 ns | 3.024-3.414 / 1.903-2.157 / 1.272-1.452 ns | 3.512-4.022 / 2.208-2.532 / 1.503-1.721 ns | 3.023-3.462 / 1.909-2.178 / 1.279-1.470 ns |
-| Delay stages for balance | (1.1: aim fewer than 100) | about 660 | 188: clk_core 93 at the clock-tree stage, 86 from the clock ECO; clk_ring 9 | not counted | 230: as A, and 42 from its own clock ECO |
-| Clock buffers, per clock (no inverters) | (1.1: reported) | not reported | clk_core 3,286 (306 sg13g2_buf_1, 1,776 buf_2, 1,046 buf_4, 114 buf_8, 44 buf_16); clk_ring 193 | not reported | clk_core 3,329 (305, 1,804, 1,056, 119, 45); clk_ring 193 |
-| Power (sign-off, typical, locked workload) | (1.1: at most 69.5 mW) | 72.43 mW | 66.45 mW | 72.79 mW | 66.84 mW |
-| Clock power (sign-off's clock_power_mw) | (1.1: at most 20.0 mW) | 23.06 mW | 17.20 mW | 23.32 mW | 17.46 mW |
-| Equivalence with the RTL (`rtl`) and with synthesis or revision A (`equiv`) | every register | pass | pass | pass, against revision A's netlist | pass, against revision A's netlist |
-| Throughput | >= 123 M voxels/s | 128.63 M voxels/s (bench `test=workload`) | 128.63 M voxels/s | same netlist function (`equiv`) | same netlist function (`equiv`) |
-| Utilization | 52% (A), 56% (B) at most | 51.50% | 50.94% | 55.46% | 54.99% |
-| Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box | same | 2933.28 x 1406.16 um, 4,124,661 um2 | same |
-| South strip | fewest rows removing >= 7.0% | | | 16 rows, 60.48 um, 7.266% of revision A's area for standard cells | same |
-| Moved share of the strip change | <= 20% | | | 857 of 73,509 standard cells (1.17%); 61.53% of instances with fill, which was placed again | 864 of 73,702 (1.17%); 14,291 of 190,545 instances with fill (7.50%) |
-| Frozen items against revision A | unchanged | | | logic, ports and pin shapes pass (`frozen`); pin order open ('tool:' row); macros, clock gates, west, north, east and notch pins unchanged (scripts/check_strip.tcl) | same |
-| Static IR drop | <= 3% per rail | VDD 0.169% (2.02 mV), VSS 0.352% (4.22 mV) | VDD 0.15% (1.79 mV), VSS 0.47% (5.63 mV) | VDD 0.166% (1.99 mV), VSS 0.350% (4.20 mV) | VDD 0.15% (1.79 mV), VSS 0.47% (5.69 mV) |
-| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass | pass | pass | pass |
-| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | (revision A's RTL) | (revision A's RTL) |
-| Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs | pass, and both fail on their bad inputs | scan: 8 chains shift | scan: 8 chains shift |
-| Hand-off views | LEF, Liberty x3 (func; shift-mode x3 from the fixes at the ports on), pin file | equal to the rebuilt ones (`rebuilt`) | committed in views/, equal to the rebuilt ones (`rebuilt`) | equal to the rebuilt ones | committed in views/, equal to the rebuilt ones |
+| Target (specification) | Required | A, 1.0 | A, 1.1 | A, port_fixes_2 (development) | B, 1.0 | B, 1.1 |
+| --- | --- | --- | --- | --- | --- | --- |
+| Sign-off and own checks | SIGNOFF PASS | PASS (30), own 10 of 10; release bars PASS (31) | PASS (30), own 10 of 10; release bars PASS (31) | FAIL (27 passed; `rtl` and `record` failed only on pending rows left with nothing to cover, `rebuilt` open on the earlier views), own 12 of 13 (spares: one spare flop unfixed, mended in 3010f0b) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) |
+| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.412 ns, TNS 0 (shift +0.971) | +0.280 ns, TNS 0 (shift +0.902) | +0.325 ns, TNS 0 (shift +1.269) | +0.360 ns, TNS 0 (shift +0.821) | +0.381 ns, TNS 0 (shift +0.804) |
+| Direction recurrence, every corner (scripts/check_direction.tcl) | slack >= 0 against 5.882 ns from penalized_q, cost_q, candidate_q, first_q, direction_q | not measured (the bound then started at cost_q and direction_q only) | not measured (as 1.0) | +1.158 / +2.919 / +3.946 ns, worst from penalized_q | not measured | not measured |
+| Hold, both modes, every corner | slack >= 0 | +0.051 ns (shift, fast; func +0.081) | +0.031 ns (shift and func, fast) | +0.039 ns (shift and func, fast) | +0.067 ns (shift, fast; func +0.075) | +0.066 ns (shift and func, fast) |
+| Slew, capacitance, fanout | kit limits | pass | pass | pass | pass | pass |
+| Clock-tree pin slew, own check | 150 ps at every corner | 138.7 / 93.1 / 64.0 ps | 148.9 / 106.9 / 92.6 ps | 139.8 / 111.8 / 98.7 ps | 139.8 / 90.9 / 65.5 ps | 139.9 / 98.2 / 88.2 ps |
+| Skew, clk_core registers | 0.60 / 0.45 / 0.35 ns (1.1: 0.45 ns slow) | 0.510 / 0.321 / 0.215 ns | 0.390 / 0.254 / 0.181 ns | 0.462 / 0.295 / 0.213 ns (over 1.1's 0.45 ns by 12 ps) | 0.510 / 0.324 / 0.218 ns | 0.439 / 0.270 / 0.191 ns |
+| SRAM clock lead | 0.90 ns slow (1.1: at most 1.83), 0.35 ns fast | 1.831 / 1.112 / 0.729 ns | 1.607 / 0.976 / 0.635 ns | 1.715 / 1.042 / 0.680 ns | 1.917 / 1.174 / 0.776 ns | 1.732 / 1.055 / 0.689 ns |
+| Insertion delay, clk_core registers | reported (1.1: at most 3.0 ns slow) | 3.497-4.007 / 2.199-2.520 / 1.494-1.710 ns | 3.024-3.414 / 1.903-2.157 / 1.272-1.452 ns | 3.239-3.700 / 2.019-2.314 / 1.344-1.557 ns | 3.512-4.022 / 2.208-2.532 / 1.503-1.721 ns | 3.023-3.462 / 1.909-2.178 / 1.279-1.470 ns |
+| Delay stages for balance | (1.1: aim fewer than 100) | about 660 | 188: clk_core 93 at the clock-tree stage, 86 from the clock ECO; clk_ring 9 | 89 at the clock-tree stage; the clock ECO added 16 to 11 domains and one to each of 28 leaves | not counted | 230: as A, and 42 from its own clock ECO |
+| Clock buffers, per clock (no inverters) | (1.1: reported) | not reported | clk_core 3,286 (306 sg13g2_buf_1, 1,776 buf_2, 1,046 buf_4, 114 buf_8, 44 buf_16); clk_ring 193 | not counted | not reported | clk_core 3,329 (305, 1,804, 1,056, 119, 45); clk_ring 193 |
+| Power (sign-off, typical, locked workload) | (1.1: at most 69.5 mW) | 72.43 mW | 66.45 mW | 68.05 mW | 72.79 mW | 66.84 mW |
+| Clock power (sign-off's clock_power_mw) | (1.1: at most 20.0 mW) | 23.06 mW | 17.20 mW | 17.74 mW | 23.32 mW | 17.46 mW |
+| Equivalence with the RTL (`rtl`) and with synthesis or revision A (`equiv`) | every register | pass | pass | pass (`rtl` in substance, above) | pass, against revision A's netlist | pass, against revision A's netlist |
+| Throughput | >= 123 M voxels/s | 128.63 M voxels/s (bench `test=workload`) | 128.63 M voxels/s | 128.63 M voxels/s | same netlist function (`equiv`) | same netlist function (`equiv`) |
+| Utilization | 52% (A), 56% (B) at most | 51.50% | 50.94% | 51.96% (sign-off 51.84%) | 55.46% | 54.99% |
+| Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box | same | same | 2933.28 x 1406.16 um, 4,124,661 um2 | same |
+| South strip | fewest rows removing >= 7.0% |  |  |  | 16 rows, 60.48 um, 7.266% of revision A's area for standard cells | same |
+| Moved share of the strip change | <= 20% |  |  |  | 857 of 73,509 standard cells (1.17%); 61.53% of instances with fill, which was placed again | 864 of 73,702 (1.17%); 14,291 of 190,545 instances with fill (7.50%) |
+| Frozen items against revision A | unchanged |  |  |  | logic, ports and pin shapes pass (`frozen`); pin order open ('tool:' row); macros, clock gates, west, north, east and notch pins unchanged (scripts/check_strip.tcl) | same |
+| Static IR drop | <= 3% per rail | VDD 0.169% (2.02 mV), VSS 0.352% (4.22 mV) | VDD 0.15% (1.79 mV), VSS 0.47% (5.63 mV) | VDD 0.150% (1.80 mV), VSS 0.202% (2.42 mV) | VDD 0.166% (1.99 mV), VSS 0.350% (4.20 mV) | VDD 0.15% (1.79 mV), VSS 0.47% (5.69 mV) |
+| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass | pass | pass | pass | pass |
+| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.3% | (revision A's RTL) | (revision A's RTL) |
+| Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs | pass, and both fail on their bad inputs | pass, and both fail on their bad inputs (8 chains, 10,774 flops) | scan: 8 chains shift | scan: 8 chains shift |
+| Hand-off views | LEF, Liberty x3 (func; shift-mode x3 from the fixes at the ports on), pin file | equal to the rebuilt ones (`rebuilt`) | committed in views/, equal to the rebuilt ones (`rebuilt`) | func and shift at three corners, LEF, pins; committed in views/, equal to the rebuilt ones (`rebuilt`, run again after the copy) | equal to the rebuilt ones | committed in views/, equal to the rebuilt ones |
 
 The mutant and coverage figures are those of `make signoff`, which adds the extra bench run `incomplete_wrap`. At
 `--release`, which counts the design's own bench alone, the control mutant `low_full[4]` of core_config.sv:242
