@@ -198,3 +198,16 @@ extra synthesized cells of the final RTL and the rounds' repair buffers.
 
 runs/signoff.csv now holds this run's figures of revision A. Against release 1.1 its excepted
 endpoints fell from 1,612 to 1,056 with the same 13 exceptions; the cause was not traced.
+
+Release bars on revision A
+--------------------------
+
+With views/, runs/signoff.csv and signoff/pending as commit b632d3f holds them,
+``signoff run signoff/scan_converter.toml --release --out build/signoff/release_a`` ran on this
+build (19:20 to 19:34 UTC, beside revision B's build) and ended ``SIGNOFF PASS scan_converter: 30
+passed``, with lock (no lock folder beside the clone), frozen, levels and faults not applicable.
+``record`` compared 16 of 16 figures and ``rebuilt`` 8 of 8 views. Its ``drc`` left out the kit's
+extra rules, as sign-off does at a release of over 10,000 cells; the ``make signoff-a`` run above
+ran them and passed. The control mutant ``low_full[4]`` of core_config.sv:312 survives the design's
+own bench, as in release 1.1 (95% of control mutants, against the bar of 70%). This is not a release:
+the build came from two commits, and the spares check above failed on it.

@@ -48,7 +48,8 @@ direction recurrence, CI's utilization limit and the shift-mode timing model hel
 stopped it, and it went on from that round at commit 9675809, so it is a development run. Its revision A passed
 every sign-off check in substance: SIGNOFF FAIL with 27 passed, where `rtl` and `record` failed only because their
 pending rows had nothing left to cover, and `rebuilt` was open on views/ from an earlier run, which now holds this
-run's views and passes. Of the project's own checks, 12 of 13 passed: scripts/check_spares.tcl failed on one spare
+run's views and passes; `signoff run --release` on the same build then ended SIGNOFF PASS (30 passed). Of the
+project's own checks, 12 of 13 passed: scripts/check_spares.tcl failed on one spare
 flop that the route stage's antenna repair had left unfixed, which commit 3010f0b mends. Revision B was still being
 built when this was written. Release 1.1 below stays the latest release. views/ holds revision A's views of run
 port_fixes_2 (both modes, three corners) and revision B's of release 1.1. signoff/pending lists what is open.
@@ -201,7 +202,7 @@ timed by the kit's Liberty views at every corner. Clock figures are at the slow 
 
 | Target (specification) | Required | A, 1.0 | A, 1.1 | A, port_fixes_2 (development) | B, 1.0 | B, 1.1 |
 | --- | --- | --- | --- | --- | --- | --- |
-| Sign-off and own checks | SIGNOFF PASS | PASS (30), own 10 of 10; release bars PASS (31) | PASS (30), own 10 of 10; release bars PASS (31) | FAIL (27 passed; `rtl` and `record` failed only on pending rows left with nothing to cover, `rebuilt` open on the earlier views), own 12 of 13 (spares: one spare flop unfixed, mended in 3010f0b) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) |
+| Sign-off and own checks | SIGNOFF PASS | PASS (30), own 10 of 10; release bars PASS (31) | PASS (30), own 10 of 10; release bars PASS (31) | FAIL (27 passed; `rtl` and `record` failed only on pending rows left with nothing to cover, `rebuilt` open on the earlier views), own 12 of 13 (spares: one spare flop unfixed, mended in 3010f0b); release bars with the renewed views and rows PASS (30) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) |
 | clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.412 ns, TNS 0 (shift +0.971) | +0.280 ns, TNS 0 (shift +0.902) | +0.325 ns, TNS 0 (shift +1.269) | +0.360 ns, TNS 0 (shift +0.821) | +0.381 ns, TNS 0 (shift +0.804) |
 | Direction recurrence, every corner (scripts/check_direction.tcl) | slack >= 0 against 5.882 ns from penalized_q, cost_q, candidate_q, first_q, direction_q | not measured (the bound then started at cost_q and direction_q only) | not measured (as 1.0) | +1.158 / +2.919 / +3.946 ns, worst from penalized_q | not measured | not measured |
 | Hold, both modes, every corner | slack >= 0 | +0.051 ns (shift, fast; func +0.081) | +0.031 ns (shift and func, fast) | +0.039 ns (shift and func, fast) | +0.067 ns (shift, fast; func +0.075) | +0.066 ns (shift and func, fast) |
