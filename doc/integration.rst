@@ -296,9 +296,9 @@ Full scan uses 8 chains, each with its own ``scan_in`` and ``scan_out`` pin. Cha
 clocks. In shift mode ``scan_en`` = 1 and ``test_mode`` = 1, both clocks run at 40 ns, and
 ``test_mode`` lets the reset pins act on the flops directly, without the synchronizers. The clock
 gates pass the clock while ``scan_en`` is 1. The SRAMs are not in the chains, and their BIST pins
-are tied off inside the block. Chain 0 holds 514 flops, chains 1 to 7 hold 1,460 or 1,461 each
-(10,737 in all, the 140 spare flops included), and the order comes with each revision's netlist
-(``scan_chains.txt`` of the flow).
+are tied off inside the block. Chain 0 holds 516 flops, chains 1 to 7 hold 1,465 or 1,466 each
+(10,774 in all, the 140 spare flops included, run port_fixes_2), and the order comes with each
+revision's netlist (``scan_chains.txt`` of the flow).
 
 Spare cells and stepping field
 ==============================

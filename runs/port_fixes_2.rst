@@ -211,3 +211,13 @@ extra rules, as sign-off does at a release of over 10,000 cells; the ``make sign
 ran them and passed. The control mutant ``low_full[4]`` of core_config.sv:312 survives the design's
 own bench, as in release 1.1 (95% of control mutants, against the bar of 70%). This is not a release:
 the build came from two commits, and the spares check above failed on it.
+
+Revision B
+----------
+
+The strip stage ran on revision A's final database beside revision A's sign-off: 16 rows removing
+7.274% of the area for standard cells, 38 south pins moved up by 60.48 um, and 862 of 75,571
+standard cells moved out of the strip (1.14%). Revision B's first ECO round (7_2) ended at 19:30
+UTC, and then ``make`` stopped, since ``make signoff-a`` had failed on the spares check and the run
+had no ``-k``. Revision B's build went on at 20:05 UTC in the same clone with ``make -k`` on its
+final GDS and views.

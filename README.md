@@ -268,7 +268,7 @@ uses Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout and P
     make final gds          # clock trees, routes, ECO rounds, clock skew ECO, clock repeaters, long-wire buffers, final database, GDS
     make strip-gds          # revision B from revision A's final database (build/scan_converter_strip/)
     make views              # LEF, Liberty of both modes (slow, typ, fast), pin file and SDC of both revisions
-    make -j2 signoff        # all of it, then both sign-off runs and the project's own checks
+    make -j2 signoff        # all of it, then both sign-off runs and the project's own checks (-k: B goes on if A fails)
     make eco-rehearsal      # the metal-only ECO rehearsal on revision A's final database and its sign-off
     make release            # after it: signoff run --release on both revisions
     make check-floorplan    # floorplan and scan targets on the placed database
