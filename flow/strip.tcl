@@ -64,7 +64,19 @@ take_fill
 set top [expr {$strip_top / double($micron)}]
 set outline [list 0 $top $width $top $width $corner_y $corner_x $corner_y $corner_x $height 0 $height]
 initialize_floorplan -site CoreSite -die_area $outline -core_area $outline
+# cut_rows leaves whole every row that holds a fixed standard cell (ODB-0386), and the spare islands
+# and revision cells are fixed: in run port_fixes_2 15 rows then ran through the banks and tables,
+# fill went into the slivers east of the tables, and the final stage found their rails unconnected
+# (PSM-0069). The fixed cells are placed for the cut and fixed again after it.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    lappend fixed_cells $inst
+    $inst setPlacementStatus PLACED
+  }
+}
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 10
+foreach inst $fixed_cells { $inst setPlacementStatus FIRM }
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }
