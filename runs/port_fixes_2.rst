@@ -221,3 +221,38 @@ standard cells moved out of the strip (1.14%). Revision B's first ECO round (7_2
 UTC, and then ``make`` stopped, since ``make signoff-a`` had failed on the spares check and the run
 had no ``-k``. Revision B's build went on at 20:05 UTC in the same clone with ``make -k`` on its
 final GDS and views.
+Its rounds took setup from -0.141 ns (the strip stage's extraction) to +0.073 ns at the input of
+its SRAM output round, hold +0.030 ns, and its clock ECO found clk_core's registers at 3.231 to
+3.678 ns (skew 0.447 ns). The final stage (20:44 UTC) then stopped::
+
+    [WARNING PSM-0039] Unconnected instance FILL_strip_2_11_6105/VDD at location (2931.360um, 102.060um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+    Error: final.tcl, 14 PSM-0069
+
+The fill cells stood in 2.88 um slivers between the angle tables' east edges and the die edge, on
+Metal1 rails that no via stack reaches. Revision A has no row there, since its rows stop 5 um short
+of every macro. The strip stage lays the rows again and cuts them with ``cut_rows``, which warned::
+
+    [WARNING ODB-0386] ROW_178 contains 28 placed instances and will not be cut.
+
+for 15 rows. OpenROAD's cutRows leaves whole every row that holds a fixed standard cell, and the
+spare islands and revision cells are fixed, so those 15 rows ran through the banks and tables, and
+the fill placer filled the slivers. This is new with release 1.2's spares; release 1.1 had no fixed
+standard cell. Commit d1218f2 places the fixed cells for the cut and fixes them again after it. The
+stage's opening, run again with that change on this run's revision A, laid 1,343 rows (revision A's
+1,359 less the strip's 16) against 1,278, with the rows beside the tables ending at 2508.0 um as in
+revision A. Revision B has no final database, views or sign-off in this run.
+
+Antenna repair and fixed cells, run again
+-----------------------------------------
+
+The route stage of commit 3010f0b was run again from this run's global-routed database at seven
+threads, beside revision B's build. Its antenna repair inserted the same 209 and 13 diodes, printed
+``antennas: 1 fixed cells fixed again``, and its database holds every spare cell FIRM. No whole run
+has used either mend yet.
+
+Not run
+-------
+
+Revision B's final stage, views, own checks and sign-off; a clean ``make signoff`` of both revisions
+at one commit; the ECO rehearsal, whose patch and ECO file belong to commit 68382a5's layout.

@@ -50,8 +50,9 @@ every sign-off check in substance: SIGNOFF FAIL with 27 passed, where `rtl` and 
 pending rows had nothing left to cover, and `rebuilt` was open on views/ from an earlier run, which now holds this
 run's views and passes; `signoff run --release` on the same build then ended SIGNOFF PASS (30 passed). Of the
 project's own checks, 12 of 13 passed: scripts/check_spares.tcl failed on one spare
-flop that the route stage's antenna repair had left unfixed, which commit 3010f0b mends. Revision B was still being
-built when this was written. Release 1.1 below stays the latest release. views/ holds revision A's views of run
+flop that the route stage's antenna repair had left unfixed, which commit 3010f0b mends. Revision B's final stage
+stopped on unconnected rails under fill cells beside the angle tables, since the strip stage had left 15 rows uncut
+through the macros (commit d1218f2 mends it), so revision B has no sign-off in this run. Release 1.1 below stays the latest release. views/ holds revision A's views of run
 port_fixes_2 (both modes, three corners) and revision B's of release 1.1. signoff/pending lists what is open.
 
 ## Releases
@@ -154,7 +155,8 @@ row that it no longer needed), setup +0.325 ns func and +1.269 ns shift, hold +0
 17.74 mW, power 68.05 mW, utilization 51.96%. Two flow faults that it met are mended: cells that the global
 placer left in the notch (commit 7fb2c1b, which CI had failed on) and an ECO round that stopped on a net that
 the incremental global route did not hold (commit 9675809). A third, a spare flop left unfixed by the antenna
-repair, is mended in commit 3010f0b, which no run has built yet. clk_core's skew at the slow corner, 0.462 ns,
+repair, is mended in commit 3010f0b, and a fourth, rows that the strip stage left uncut, in commit d1218f2;
+no whole run has used these two yet. clk_core's skew at the slow corner, 0.462 ns,
 is 12 ps over release 1.1's 0.45 ns. Both revisions still need one clean `make signoff` at one commit.
 
 The ECO rehearsal's patch and ECO file (tests/cases/eco_rehearsal/) were written for the layout of
