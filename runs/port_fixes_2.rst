@@ -241,7 +241,11 @@ the fill placer filled the slivers. This is new with release 1.2's spares; relea
 standard cell. Commit d1218f2 places the fixed cells for the cut and fixes them again after it. The
 stage's opening, run again with that change on this run's revision A, laid 1,343 rows (revision A's
 1,359 less the strip's 16) against 1,278, with the rows beside the tables ending at 2508.0 um as in
-revision A. Revision B has no final database, views or sign-off in this run.
+revision A. The whole strip stage of commit d1218f2, run again on this run's revision A (20:52 to
+21:31 UTC, eight threads, outside make), gave no ODB-0386, moved 862 of 75,571 standard cells
+(1.14%), routed with no violation, put 102,471 of its 114,889 fill cells back at their places, and
+its database passed ``check_power_grid`` on VDD and VSS. Revision B has no final database, views or
+sign-off in this run.
 
 Antenna repair and fixed cells, run again
 -----------------------------------------
