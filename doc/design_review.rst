@@ -45,7 +45,8 @@ reviewer read the requirements, *Scan converter ports and registers* and the RTL
 resets, the crossings and the closing of a tile cycle by cycle, and ran directed simulations of its
 own. It found no hang, lost word or volume with two sets. Its findings are PF-1 to PF-5. The fixes
 are in the RTL and the documents. Run port_fixes laid out revision A without PF-1 and PF-2, which
-came after it, and run port_fixes_2 laid out revision A with them and took it through sign-off.
+came after it, run port_fixes_2 laid out revision A with them and took it through sign-off, and
+run release_1_2 built and signed off both revisions with them for release 1.2.
 
 .. list-table::
    :header-rows: 1

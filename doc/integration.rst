@@ -122,7 +122,7 @@ Clocks
 
 The block has its own clock trees from the two clock pins. The top balances its registers against
 the clock arrival at the block's registers, which the table gives for each corner as measured on
-the final databases with extracted parasitics (run signoff_1_1 of release 1.1, scripts/clock_tree.tcl). The Liberty
+the final databases with extracted parasitics (run release_1_2 of release 1.2, scripts/clock_tree.tcl). The Liberty
 timing models hold the same latencies in their arcs. The two clocks need no phase relation, and
 both must run while either reset is asserted.
 
@@ -138,46 +138,46 @@ both must run while either reset is asserted.
      - Mean, B
    * - ``clk_core``
      - slow
-     - 3.024 to 3.414
-     - 3.244
-     - 3.023 to 3.462
-     - 3.280
+     - 3.239 to 3.700
+     - 3.530
+     - 3.278 to 3.676
+     - 3.529
    * - ``clk_core``
      - typical
-     - 1.903 to 2.157
-     - 2.041
-     - 1.909 to 2.178
-     - 2.059
+     - 2.019 to 2.314
+     - 2.213
+     - 2.060 to 2.300
+     - 2.212
    * - ``clk_core``
      - fast
-     - 1.272 to 1.452
-     - 1.369
-     - 1.279 to 1.470
-     - 1.379
+     - 1.344 to 1.557
+     - 1.483
+     - 1.381 to 1.543
+     - 1.483
    * - ``clk_ring``
      - slow
-     - 1.640 to 1.982
-     - 1.774
-     - 1.736 to 2.055
-     - 1.849
+     - 1.706 to 2.064
+     - 1.834
+     - 1.726 to 2.076
+     - 1.862
    * - ``clk_ring``
      - typical
-     - 1.052 to 1.259
-     - 1.133
-     - 1.116 to 1.310
-     - 1.186
+     - 1.091 to 1.316
+     - 1.172
+     - 1.107 to 1.327
+     - 1.192
    * - ``clk_ring``
      - fast
-     - 0.724 to 0.862
-     - 0.776
-     - 0.764 to 0.900
-     - 0.811
+     - 0.745 to 0.900
+     - 0.801
+     - 0.758 to 0.909
+     - 0.815
 
-In revision A the SRAMs' clock pins lead the registers that drive them by at least 1.607 ns (slow),
-0.976 ns (typical) and 0.635 ns (fast), the worst clock-pin slew is 148.9 ps (slow), and the skew of
-``clk_core``'s registers is 0.390, 0.254 and 0.181 ns against the 0.60, 0.45 and 0.35 ns that the
-specification's timing derivation assumes. In revision B the leads are at least 1.732, 1.055 and
-0.689 ns, the worst clock-pin slew is 139.9 ps (slow), and the skew 0.439, 0.270 and 0.191 ns.
+In revision A the SRAMs' clock pins lead the registers that drive them by at least 1.715 ns (slow),
+1.042 ns (typical) and 0.680 ns (fast), the worst clock-pin slew is 139.8 ps (slow), and the skew of
+``clk_core``'s registers is 0.462, 0.295 and 0.213 ns against the 0.60, 0.45 and 0.35 ns that the
+specification's timing derivation assumes. In revision B the leads are at least 1.751, 1.065 and
+0.695 ns, the worst clock-pin slew is 140.0 ps (slow), and the skew 0.398, 0.240 and 0.162 ns.
 
 Resets
 ======
@@ -255,9 +255,9 @@ at least 5 um apart (the kit's TM2.bR), as this arrangement does, and so must an
 line wider than 5 um that runs beside them for over 50 um, rings included.
 
 Fed only at those crossings (294 points a net, scripts/power_sources.py), the block's static drop
-with the workload's activity is 1.79 mV (0.15%) on VDD and 5.63 mV (0.47%) on VSS on revision A
-(run signoff_1_1, sign-off's ``ir``), within its 3% share, and 1.79 mV (0.15%) on VDD and 5.69 mV
-(0.47%) on VSS on revision B. The top's own drop
+with the workload's activity is 1.80 mV (0.150%) on VDD and 2.42 mV (0.202%) on VSS on revision A
+(run release_1_2, sign-off's ``ir``), within its 3% share, and 1.76 mV (0.147%) on VDD and 2.37 mV
+(0.198%) on VSS on revision B. The top's own drop
 to the crossings adds to this, so the top's grid must keep the sum within the chip's budget.
 
 What the top provides
@@ -297,7 +297,7 @@ clocks. In shift mode ``scan_en`` = 1 and ``test_mode`` = 1, both clocks run at 
 ``test_mode`` lets the reset pins act on the flops directly, without the synchronizers. The clock
 gates pass the clock while ``scan_en`` is 1. The SRAMs are not in the chains, and their BIST pins
 are tied off inside the block. Chain 0 holds 516 flops, chains 1 to 7 hold 1,465 or 1,466 each
-(10,774 in all, the 140 spare flops included, run port_fixes_2), and the order comes with each
+(10,774 in all, the 140 spare flops included, run release_1_2), and the order comes with each
 revision's netlist (``scan_chains.txt`` of the flow).
 
 Spare cells and stepping field
@@ -322,11 +322,10 @@ stepping, and only a new base layer set changes the base stepping. Revision B re
 revision A, since the strip change keeps the netlist, so software cannot tell the two outlines apart
 by ``ID``.
 
-The Liberty views of both revisions and the latency table in section "Clocks" are issued again for
-release 1.2, since the spare flops, the stepping field, the fixes at the ports and the tree change
-the latencies. Revision A's Liberty views of both modes already come from release 1.2's RTL and flow
-(run port_fixes_2, registers at 3.239 to 3.700 ns at the slow corner against 3.024 to 3.414 ns in
-release 1.1), while revision B's views and the table are still release 1.1's until release 1.2's run.
+The Liberty views of both revisions and the latency table in section "Clocks" are those of release
+1.2, whose spare flops, stepping field, fixes at the ports and clock ECO changed the latencies. At the
+slow corner revision A's registers are clocked at 3.239 to 3.700 ns, against 3.024 to 3.414 ns in
+release 1.1, so a top built on release 1.1's views must be balanced again.
 
 Release 1.2 also removes the top row of the east arm under the notch (y = 729.54 to 733.32 um, from
 the inner corner at x = 1760.16 um to about 2508 um), since its VSS rail lies on the notch edge,

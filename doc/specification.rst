@@ -883,7 +883,9 @@ Budget
 The spares have no budget of their own beyond the utilization limits of 52% (revision A) and 56%
 (revision B). The 70 islands take 18,416 um2, which is 0.73 points of revision A's utilization
 (2,522,194 um2 for standard cells) and 0.79 points of revision B's (2,344,789 um2). Added to release
-1.1's final figures of 50.94% and 54.99%, that gives about 51.7% and 55.8%.
+1.1's final figures of 50.94% and 54.99%, that gives about 51.7% and 55.8%. With the fixes at the
+ports and the rounds' repair, release 1.2 measures 51.96% and 55.97% (run release_1_2,
+scripts/utilization.tcl), so both revisions are within 0.04 points of their limits.
 
 Stepping field
 --------------

@@ -205,6 +205,17 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - 0 (A)
      - 1.31 (51.96%, A)
      - port_fixes_2.rst
+   * - release_1_2
+     - release 1.2: one clean ``make -k -j2 signoff`` of both revisions at commit 3d65b18, views,
+       sign-off with ``--record`` and the release bars; revision A SIGNOFF PASS, revision B open
+       on the pin-order tool row
+     - +0.325 (A), +0.302 (B)
+     - 0 (A, B)
+     - +0.039 (A), +0.057 (B)
+     - 0 (A), 0 (B's strip stage)
+     - 0 (A, B)
+     - 1.31 (51.96%, A), 1.31 (55.97%, B)
+     - release_1_2.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two

@@ -8,52 +8,40 @@ renderer. It is built flat in IHP SG13G2 at 136.02 MHz with 11 SRAMs, and is con
 ring on its own 25 MHz clock. Revision A is the first stepping's full L outline. Revision B is the same design with a
 16-row strip along the south edge given up, made by a scripted change on revision A's routed database.
 
-| Revision A (run signoff_1_1) | Revision B (run signoff_1_1) |
+| Revision A (run release_1_2) | Revision B (run release_1_2) |
 |---|---|
-| ![Revision A, routed](runs/signoff_1_1.png) | ![Revision B, routed](runs/signoff_1_1_strip.png) |
+| ![Revision A, routed](runs/release_1_2.png) | ![Revision B, routed](runs/release_1_2_strip.png) |
 
-The pictures are the final databases of run `signoff_1_1` (runs/signoff_1_1.rst), one `make -j2 signoff` from a
+The pictures are the final databases of run `release_1_2` (runs/release_1_2.rst), one `make -k -j2 signoff` from a
 clean checkout with an empty build folder: standard cells by unit, the eight banks on their side, the two angle tables
 and the neighbour store in grey, the notch and the rows under the plane table in white. Revision B lacks the 16 rows at
-the south edge. The RTL is frozen, apart from release 1.2's stepping field and fixes at the ports.
+the south edge.
 
-**Release 1.1** is commit 610f1c3: its committed files rebuilt both revisions, their views and both sign-off runs in
-run `signoff_1_1`, one `SIGNOFF_ARGS=--record make -j2 signoff` from a clean checkout with an empty build folder, in
-6 hours 4 minutes. The commits after it change only that run's records and the documents that quote them (README, doc/,
-runs/). As in release 1.0, revision A passes the release bars, and revision B's fail only on the item that the
-command gets wrong (below), so release 1.1 is named with that item open.
+**Release 1.2** is commit 03c8c8f. Run `release_1_2`, one `SIGNOFF_ARGS=--record make -k -j2 signoff` of commit
+3d65b18 from a clean checkout with an empty build folder, built both revisions, their views and both sign-off runs in
+3 hours 55 minutes. Commit 03c8c8f adds to commit 3d65b18 only the run's outputs that are committed (revision B's
+Liberty views, runs/signoff.csv) and signoff/pending without the rows that the run settled; the flow reads none of
+them. `make release` then ran on the run's databases with the files of commit 03c8c8f. The commits after it change
+only the run's records and the documents that quote them. As in releases 1.0 and 1.1, revision A passes the release
+bars, and revision B's fail only on the item that the command gets wrong (below), so release 1.2 is named with that
+item open.
 
-**Revision A is signed off.** In run `signoff_1_1`, `signoff run signoff/scan_converter.toml --record` ended SIGNOFF
-PASS (30 checks passed, both modes, every corner, extracted parasitics), the project's own checks in the same `make
-signoff` passed, 10 of 10, and `signoff run signoff/scan_converter.toml --release` then ended SIGNOFF PASS (31
-passed). Its views equal
-the committed ones from run `clock_eco` (sign-off's `rebuilt`), and its picture equals that run's byte for byte.
+**Revision A is signed off.** In run `release_1_2`, `signoff run signoff/scan_converter.toml --record` ended SIGNOFF
+PASS (29 checks passed, both modes, every corner, extracted parasitics), the project's own checks in the same `make
+signoff` passed, 13 of 13, and `make release` ended SIGNOFF PASS for revision A (31 passed). Its views
+equal the committed ones from run `port_fixes_2` (sign-off's `rebuilt`), its figures equal that run's
+(runs/signoff.csv unchanged), and its picture equals that run's byte for byte.
 
 **Revision B is not signed off: one item stays open**, and it is the command's. Built in the same run from revision
-A's final database by the strip change (flow/strip.tcl, then revision A's ECO rounds, its clock ECO, clock repeaters
-and round for SRAM outputs), it passes every check of signoff/scan_converter_strip.toml but one, and the project's
-own checks, 6 of 6. `signoff run signoff/scan_converter_strip.toml --record` ended SIGNOFF OPEN (30 passed) and `--release`
-ended SIGNOFF FAIL (31
-passed, failed only `frozen`): sign-off's `frozen` check sorts each pin to the nearest edge of the outline's bounding box, and
-three pins of the notch, which did not move, lie almost halfway between its top and bottom edges, so raising the
-bottom edge by the strip changes their sorting, and a fourth pin's order beside them (signoff/pending, a 'tool:' row,
-tried again with signoff 1.6d on this run's revision B). The same check finds every pin's shape unchanged, and
-scripts/check_strip.tcl stands in: the 50 west, north, east and notch pins are unchanged against revision A.
-
-**Release 1.2 is in progress and not released.** It adds spare-cell islands, a metal-programmable stepping field
-and a metal-only ECO stage to both revisions (section "Release 1.2: ECO readiness" below), and the fixes at the
-ports (section "Fixes at the ports"): four defects mended in the RTL, each with a test in the testbench, and the
-direction recurrence, CI's utilization limit and the shift-mode timing model held as the specification asks. Run
-`port_fixes_2` (runs/port_fixes_2.rst) was started as its release run at commit 7fb2c1b. A fault of the ECO rounds
-stopped it, and it went on from that round at commit 9675809, so it is a development run. Its revision A passed
-every sign-off check in substance: SIGNOFF FAIL with 27 passed, where `rtl` and `record` failed only because their
-pending rows had nothing left to cover, and `rebuilt` was open on views/ from an earlier run, which now holds this
-run's views and passes; `signoff run --release` on the same build then ended SIGNOFF PASS (30 passed). Of the
-project's own checks, 12 of 13 passed: scripts/check_spares.tcl failed on one spare
-flop that the route stage's antenna repair had left unfixed, which commit 3010f0b mends. Revision B's final stage
-stopped on unconnected rails under fill cells beside the angle tables, since the strip stage had left 15 rows uncut
-through the macros (commit d1218f2 mends it), so revision B has no sign-off in this run. Release 1.1 below stays the latest release. views/ holds revision A's views of run
-port_fixes_2 (both modes, three corners) and revision B's of release 1.1. signoff/pending lists what is open.
+A's final database by the strip change (flow/strip.tcl, then revision A's ECO rounds, its clock ECO, clock repeaters,
+round for SRAM outputs and long-wire stage), it passes every check of signoff/scan_converter_strip.toml but one, and
+the project's own checks, 7 of 7. At `make release`, `signoff run signoff/scan_converter_strip.toml --release` ended
+SIGNOFF FAIL (31 passed, failed only `frozen`): sign-off's `frozen` check sorts each pin to the nearest
+edge of the outline's bounding box, and three pins of the notch, which did not move, lie almost halfway between its
+top and bottom edges, so raising the bottom edge by the strip changes their sorting, and a fourth pin's order beside
+them (signoff/pending, a 'tool:' row, tried again with signoff 1.6d on this run's revision B). The same check finds
+every pin's shape unchanged, and scripts/check_strip.tcl stands in: the 50 west, north, east and notch pins are
+unchanged against revision A.
 
 ## Releases
 
@@ -61,9 +49,10 @@ port_fixes_2 (both modes, three corners) and revision B's of release 1.1. signof
 |---|---|---|---|
 | 1.0 | f259181 | release_1_0 (runs/release_1_0.rst) | both revisions closed; revision A signed off, revision B open on one 'tool:' row |
 | 1.1 | 610f1c3 | signoff_1_1 (runs/signoff_1_1.rst) | clock network built from the floorplan: latest clk_core insertion 4.007 to 3.414 ns, clock power 23.06 to 17.20 mW, block power 72.43 to 66.45 mW (revision A); fill kept in place by every stage, so the strip change moves 7.50% of instances with fill (61.53% before); revision B open on the same 'tool:' row |
+| 1.2 | 03c8c8f | release_1_2 (runs/release_1_2.rst) | ECO readiness: 70 spare-cell islands, metal stepping field in `ID`, metal-only ECO stage; fixes at the ports: four RTL defects mended with tests, direction recurrence bounded from `penalized_q`, CI's utilization limit 52% for revision A, shift-mode Liberty views; setup +0.325 / +0.302 ns, power 68.05 / 68.40 mW (A / B); revision B open on the same 'tool:' row |
 
 A release's commit rebuilds it: `git checkout COMMIT && make -j2 signoff`, then `make release` for the release bars.
-The views committed in views/ are those of the latest release, but for revision A's Liberty views (above).
+The views committed in views/ are those of the latest release.
 
 ## Release 1.1: clock network
 
@@ -149,15 +138,14 @@ documents.
 
 Run `port_fixes` (runs/port_fixes.rst) laid out revision A with the RTL of commit 6c7cbfe, before PF-1 and
 PF-2. Run `port_fixes_2` (runs/port_fixes_2.rst) laid out revision A with the final RTL (commit 7e94c54) and
-took it through sign-off: 27 checks passed, `rtl` among them in substance (its only failed item was the pending
-row that it no longer needed), setup +0.325 ns func and +1.269 ns shift, hold +0.039 ns, direction recurrence
-+1.158 / +2.919 / +3.946 ns against 5.882 ns (slow / typical / fast, worst from `penalized_q`), clock power
-17.74 mW, power 68.05 mW, utilization 51.96%. Two flow faults that it met are mended: cells that the global
-placer left in the notch (commit 7fb2c1b, which CI had failed on) and an ECO round that stopped on a net that
-the incremental global route did not hold (commit 9675809). A third, a spare flop left unfixed by the antenna
-repair, is mended in commit 3010f0b, and a fourth, rows that the strip stage left uncut, in commit d1218f2;
-no whole run has used these two yet. clk_core's skew at the slow corner, 0.462 ns,
-is 12 ps over release 1.1's 0.45 ns. Both revisions still need one clean `make signoff` at one commit.
+took it through sign-off. It met four flow faults, which are mended: cells that the global placer left in
+the notch (commit 7fb2c1b), an ECO round that stopped on a net that the incremental global route did not hold
+(commit 9675809), a spare flop that the antenna repair left unfixed (commit 3010f0b), and rows that the strip
+stage left uncut through the macros, which stopped revision B's final stage (commit d1218f2). Run
+`release_1_2` then built both revisions with these mends from a clean checkout (section "Targets and
+results"). The direction recurrence reads +1.158 / +2.919 / +3.946 ns of slack against 5.882 ns in revision A
+and +1.187 / +2.934 / +3.952 ns in revision B (slow / typical / fast, worst from `penalized_q`), and CI's
+placed revision A is held to 52%.
 
 The ECO rehearsal's patch and ECO file (tests/cases/eco_rehearsal/) were written for the layout of
 commit 68382a5 (run eco_ready), whose spare pins and nets they name. `make eco-rehearsal` runs them at that
@@ -198,49 +186,52 @@ the least. Its sign-off ended SIGNOFF FAIL with 27 checks passed, `frozen` (0 ch
 
 Figures come from `signoff run signoff/scan_converter.toml --record` and `signoff run
 signoff/scan_converter_strip.toml --record` (runs/signoff.csv) and the project's own scripts on the final databases
-of run `release_1_0` (release 1.0, commit f259181), run `signoff_1_1` (release 1.1, commit 610f1c3) and, for
-revision A of release 1.2's RTL, development run `port_fixes_2` (commit 9675809). The SRAMs are
+of run `release_1_0` (release 1.0, commit f259181), run `signoff_1_1` (release 1.1, commit 610f1c3) and run
+`release_1_2` (release 1.2, commit 03c8c8f). The SRAMs are
 timed by the kit's Liberty views at every corner. Clock figures are at the slow / typical / fast corner.
 
-| Target (specification) | Required | A, 1.0 | A, 1.1 | A, port_fixes_2 (development) | B, 1.0 | B, 1.1 |
-| --- | --- | --- | --- | --- | --- | --- |
-| Sign-off and own checks | SIGNOFF PASS | PASS (30), own 10 of 10; release bars PASS (31) | PASS (30), own 10 of 10; release bars PASS (31) | FAIL (27 passed; `rtl` and `record` failed only on pending rows left with nothing to cover, `rebuilt` open on the earlier views), own 12 of 13 (spares: one spare flop unfixed, mended in 3010f0b); release bars with the renewed views and rows PASS (30) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) |
-| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.412 ns, TNS 0 (shift +0.971) | +0.280 ns, TNS 0 (shift +0.902) | +0.325 ns, TNS 0 (shift +1.269) | +0.360 ns, TNS 0 (shift +0.821) | +0.381 ns, TNS 0 (shift +0.804) |
-| Direction recurrence, every corner (scripts/check_direction.tcl) | slack >= 0 against 5.882 ns from penalized_q, cost_q, candidate_q, first_q, direction_q | not measured (the bound then started at cost_q and direction_q only) | not measured (as 1.0) | +1.158 / +2.919 / +3.946 ns, worst from penalized_q | not measured | not measured |
-| Hold, both modes, every corner | slack >= 0 | +0.051 ns (shift, fast; func +0.081) | +0.031 ns (shift and func, fast) | +0.039 ns (shift and func, fast) | +0.067 ns (shift, fast; func +0.075) | +0.066 ns (shift and func, fast) |
-| Slew, capacitance, fanout | kit limits | pass | pass | pass | pass | pass |
-| Clock-tree pin slew, own check | 150 ps at every corner | 138.7 / 93.1 / 64.0 ps | 148.9 / 106.9 / 92.6 ps | 139.8 / 111.8 / 98.7 ps | 139.8 / 90.9 / 65.5 ps | 139.9 / 98.2 / 88.2 ps |
-| Skew, clk_core registers | 0.60 / 0.45 / 0.35 ns (1.1: 0.45 ns slow) | 0.510 / 0.321 / 0.215 ns | 0.390 / 0.254 / 0.181 ns | 0.462 / 0.295 / 0.213 ns (over 1.1's 0.45 ns by 12 ps) | 0.510 / 0.324 / 0.218 ns | 0.439 / 0.270 / 0.191 ns |
-| SRAM clock lead | 0.90 ns slow (1.1: at most 1.83), 0.35 ns fast | 1.831 / 1.112 / 0.729 ns | 1.607 / 0.976 / 0.635 ns | 1.715 / 1.042 / 0.680 ns | 1.917 / 1.174 / 0.776 ns | 1.732 / 1.055 / 0.689 ns |
-| Insertion delay, clk_core registers | reported (1.1: at most 3.0 ns slow) | 3.497-4.007 / 2.199-2.520 / 1.494-1.710 ns | 3.024-3.414 / 1.903-2.157 / 1.272-1.452 ns | 3.239-3.700 / 2.019-2.314 / 1.344-1.557 ns | 3.512-4.022 / 2.208-2.532 / 1.503-1.721 ns | 3.023-3.462 / 1.909-2.178 / 1.279-1.470 ns |
-| Delay stages for balance | (1.1: aim fewer than 100) | about 660 | 188: clk_core 93 at the clock-tree stage, 86 from the clock ECO; clk_ring 9 | 89 at the clock-tree stage; the clock ECO added 16 to 11 domains and one to each of 28 leaves | not counted | 230: as A, and 42 from its own clock ECO |
-| Clock buffers, per clock (no inverters) | (1.1: reported) | not reported | clk_core 3,286 (306 sg13g2_buf_1, 1,776 buf_2, 1,046 buf_4, 114 buf_8, 44 buf_16); clk_ring 193 | not counted | not reported | clk_core 3,329 (305, 1,804, 1,056, 119, 45); clk_ring 193 |
-| Power (sign-off, typical, locked workload) | (1.1: at most 69.5 mW) | 72.43 mW | 66.45 mW | 68.05 mW | 72.79 mW | 66.84 mW |
-| Clock power (sign-off's clock_power_mw) | (1.1: at most 20.0 mW) | 23.06 mW | 17.20 mW | 17.74 mW | 23.32 mW | 17.46 mW |
-| Equivalence with the RTL (`rtl`) and with synthesis or revision A (`equiv`) | every register | pass | pass | pass (`rtl` in substance, above) | pass, against revision A's netlist | pass, against revision A's netlist |
-| Throughput | >= 123 M voxels/s | 128.63 M voxels/s (bench `test=workload`) | 128.63 M voxels/s | 128.63 M voxels/s | same netlist function (`equiv`) | same netlist function (`equiv`) |
-| Utilization | 52% (A), 56% (B) at most | 51.50% | 50.94% | 51.96% (sign-off 51.84%) | 55.46% | 54.99% |
-| Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box | same | same | 2933.28 x 1406.16 um, 4,124,661 um2 | same |
-| South strip | fewest rows removing >= 7.0% |  |  |  | 16 rows, 60.48 um, 7.266% of revision A's area for standard cells | same |
-| Moved share of the strip change | <= 20% |  |  |  | 857 of 73,509 standard cells (1.17%); 61.53% of instances with fill, which was placed again | 864 of 73,702 (1.17%); 14,291 of 190,545 instances with fill (7.50%) |
-| Frozen items against revision A | unchanged |  |  |  | logic, ports and pin shapes pass (`frozen`); pin order open ('tool:' row); macros, clock gates, west, north, east and notch pins unchanged (scripts/check_strip.tcl) | same |
-| Static IR drop | <= 3% per rail | VDD 0.169% (2.02 mV), VSS 0.352% (4.22 mV) | VDD 0.15% (1.79 mV), VSS 0.47% (5.63 mV) | VDD 0.150% (1.80 mV), VSS 0.202% (2.42 mV) | VDD 0.166% (1.99 mV), VSS 0.350% (4.20 mV) | VDD 0.15% (1.79 mV), VSS 0.47% (5.69 mV) |
-| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass | pass | pass | pass | pass |
-| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.3% | (revision A's RTL) | (revision A's RTL) |
-| Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs | pass, and both fail on their bad inputs | pass, and both fail on their bad inputs (8 chains, 10,774 flops) | scan: 8 chains shift | scan: 8 chains shift |
-| Hand-off views | LEF, Liberty x3 (func; shift-mode x3 from the fixes at the ports on), pin file | equal to the rebuilt ones (`rebuilt`) | committed in views/, equal to the rebuilt ones (`rebuilt`) | func and shift at three corners, LEF, pins; committed in views/, equal to the rebuilt ones (`rebuilt`, run again after the copy) | equal to the rebuilt ones | committed in views/, equal to the rebuilt ones |
+| Target (specification) | Required | A, 1.0 | A, 1.1 | A, 1.2 | B, 1.0 | B, 1.1 | B, 1.2 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Sign-off and own checks | SIGNOFF PASS | PASS (30), own 10 of 10; release bars PASS (31) | PASS (30), own 10 of 10; release bars PASS (31) | PASS (29; `lock` not applicable in the clone), own 13 of 13; release bars PASS (31) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) | OPEN (30; pin-order 'tool:' row), own 6 of 6; release bars FAIL on it (31 passed) | FAIL (28 passed; `record` failed only on its pending row, `rebuilt` open on release 1.1's views, `frozen` on the pin-order 'tool:' row), own 7 of 7; release bars with the renewed views and rows FAIL on the pin-order item only (31 passed) |
+| clk_core setup, func (slow corner) | slack >= 0 at 7.352 ns | +0.412 ns, TNS 0 (shift +0.971) | +0.280 ns, TNS 0 (shift +0.902) | +0.325 ns, TNS 0 (shift +1.269) | +0.360 ns, TNS 0 (shift +0.821) | +0.381 ns, TNS 0 (shift +0.804) | +0.302 ns, TNS 0 (shift +1.298) |
+| Direction recurrence, every corner (scripts/check_direction.tcl) | slack >= 0 against 5.882 ns from penalized_q, cost_q, candidate_q, first_q, direction_q | not measured (the bound then started at cost_q and direction_q only) | not measured (as 1.0) | +1.158 / +2.919 / +3.946 ns, worst from penalized_q | not measured | not measured | +1.187 / +2.934 / +3.952 ns, worst from penalized_q |
+| Hold, both modes, every corner | slack >= 0 | +0.051 ns (shift, fast; func +0.081) | +0.031 ns (shift and func, fast) | +0.039 ns (shift and func, fast) | +0.067 ns (shift, fast; func +0.075) | +0.066 ns (shift and func, fast) | +0.057 ns (shift and func, fast) |
+| Slew, capacitance, fanout | kit limits | pass | pass | pass | pass | pass | pass |
+| Clock-tree pin slew, own check | 150 ps at every corner | 138.7 / 93.1 / 64.0 ps | 148.9 / 106.9 / 92.6 ps | 139.8 / 111.8 / 98.7 ps | 139.8 / 90.9 / 65.5 ps | 139.9 / 98.2 / 88.2 ps | 140.0 / 99.0 / 86.5 ps |
+| Skew, clk_core registers | 0.60 / 0.45 / 0.35 ns (1.1: 0.45 ns slow) | 0.510 / 0.321 / 0.215 ns | 0.390 / 0.254 / 0.181 ns | 0.462 / 0.295 / 0.213 ns (over 1.1's 0.45 ns by 12 ps) | 0.510 / 0.324 / 0.218 ns | 0.439 / 0.270 / 0.191 ns | 0.398 / 0.240 / 0.162 ns |
+| SRAM clock lead | 0.90 ns slow (1.1: at most 1.83), 0.35 ns fast | 1.831 / 1.112 / 0.729 ns | 1.607 / 0.976 / 0.635 ns | 1.715 / 1.042 / 0.680 ns | 1.917 / 1.174 / 0.776 ns | 1.732 / 1.055 / 0.689 ns | 1.751 / 1.065 / 0.695 ns |
+| Insertion delay, clk_core registers | reported (1.1: at most 3.0 ns slow) | 3.497-4.007 / 2.199-2.520 / 1.494-1.710 ns | 3.024-3.414 / 1.903-2.157 / 1.272-1.452 ns | 3.239-3.700 / 2.019-2.314 / 1.344-1.557 ns | 3.512-4.022 / 2.208-2.532 / 1.503-1.721 ns | 3.023-3.462 / 1.909-2.178 / 1.279-1.470 ns | 3.278-3.676 / 2.060-2.300 / 1.381-1.543 ns |
+| Delay stages for balance | (1.1: aim fewer than 100) | about 660 | 188: clk_core 93 at the clock-tree stage, 86 from the clock ECO; clk_ring 9 | scripts/clock_tree.tcl: 115 at the tree stage, 44 from the clock ECO; clk_ring 15 | not counted | 230: as A, and 42 from its own clock ECO | scripts/clock_tree.tcl: 115 at the tree stage, 53 from both clock ECOs (9 of them revision B's own); clk_ring 15 |
+| Clock buffers, per clock (no inverters) | (1.1: reported) | not reported | clk_core 3,286 (306 sg13g2_buf_1, 1,776 buf_2, 1,046 buf_4, 114 buf_8, 44 buf_16); clk_ring 193 | clk_core 3,266 (327 sg13g2_buf_1, 1,708 buf_2, 1,073 buf_4, 113 buf_8, 45 buf_16); clk_ring 216 | not reported | clk_core 3,329 (305, 1,804, 1,056, 119, 45); clk_ring 193 | clk_core 3,275 (326 sg13g2_buf_1, 1,710 buf_2, 1,073 buf_4, 119 buf_8, 47 buf_16); clk_ring 216 |
+| Power (sign-off, typical, locked workload) | (1.1: at most 69.5 mW) | 72.43 mW | 66.45 mW | 68.05 mW | 72.79 mW | 66.84 mW | 68.40 mW |
+| Clock power (sign-off's clock_power_mw) | (1.1: at most 20.0 mW) | 23.06 mW | 17.20 mW | 17.74 mW | 23.32 mW | 17.46 mW | 18.01 mW |
+| Equivalence with the RTL (`rtl`) and with synthesis or revision A (`equiv`) | every register | pass | pass | pass (`rtl` in substance, above) | pass, against revision A's netlist | pass, against revision A's netlist | pass, against revision A's netlist |
+| Throughput | >= 123 M voxels/s | 128.63 M voxels/s (bench `test=workload`) | 128.63 M voxels/s | 128.63 M voxels/s | same netlist function (`equiv`) | same netlist function (`equiv`) | same netlist function (`equiv`) |
+| Utilization | 52% (A), 56% (B) at most | 51.50% | 50.94% | 51.96% (sign-off 51.84%) | 55.46% | 54.99% | 55.97% (sign-off 54.12%) |
+| Outline | 2:1 L, notch 40% x 50% | 2933.28 x 1466.64 um, 4,302,066 um2 bounding box | same | same | 2933.28 x 1406.16 um, 4,124,661 um2 | same | same |
+| South strip | fewest rows removing >= 7.0% |  |  |  | 16 rows, 60.48 um, 7.266% of revision A's area for standard cells | same | 16 rows, 60.48 um, 7.274% of revision A's area for standard cells |
+| Moved share of the strip change | <= 20% |  |  |  | 857 of 73,509 standard cells (1.17%); 61.53% of instances with fill, which was placed again | 864 of 73,702 (1.17%); 14,291 of 190,545 instances with fill (7.50%) | 938 of 75,571 (1.24%), against revision A's final database; the strip stage moved 862 (1.14%); 13,858 of 190,460 instances with fill (7.28%) |
+| Frozen items against revision A | unchanged |  |  |  | logic, ports and pin shapes pass (`frozen`); pin order open ('tool:' row); macros, clock gates, west, north, east and notch pins unchanged (scripts/check_strip.tcl) | same | same |
+| Static IR drop | <= 3% per rail | VDD 0.169% (2.02 mV), VSS 0.352% (4.22 mV) | VDD 0.15% (1.79 mV), VSS 0.47% (5.63 mV) | VDD 0.150% (1.80 mV), VSS 0.202% (2.42 mV) | VDD 0.166% (1.99 mV), VSS 0.350% (4.20 mV) | VDD 0.15% (1.79 mV), VSS 0.47% (5.69 mV) | VDD 0.147% (1.76 mV), VSS 0.198% (2.37 mV) |
+| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass | pass | pass | pass | pass | pass |
+| Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.3% | (revision A's RTL) | (revision A's RTL) | (revision A's RTL) |
+| Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs | pass, and both fail on their bad inputs | pass, and both fail on their bad inputs (8 chains, 10,774 flops) | scan: 8 chains shift | scan: 8 chains shift | scan: 8 chains shift |
+| Hand-off views | LEF, Liberty x3 (func; shift-mode x3 from the fixes at the ports on), pin file | equal to the rebuilt ones (`rebuilt`) | committed in views/, equal to the rebuilt ones (`rebuilt`) | func and shift at three corners, LEF, pins; committed in views/ from run port_fixes_2, equal to the rebuilt ones (`rebuilt`) | equal to the rebuilt ones | committed in views/, equal to the rebuilt ones | func and shift at three corners, LEF, pins; committed in views/, equal to the rebuilt ones (`rebuilt` at `--release`) |
 
 The mutant and coverage figures are those of `make signoff`, which adds the extra bench run `incomplete_wrap`. At
-`--release`, which counts the design's own bench alone, the control mutant `low_full[4]` of core_config.sv:242
-survives (95% of control mutants), and lines and branches read 99.6% and 99.0%, in both releases. The static drop on
-VSS rose from 0.352% to 0.47% with the new clock network; its cause was not looked into, and it stays well within 3%.
+`--release`, which counts the design's own bench alone, the control mutant `low_full[4]` of core_config.sv
+survives (95% of control mutants; line 242 in releases 1.0 and 1.1, line 312 in release 1.2), and lines and
+branches read 99.6% and 99.0%, in all three releases. The static drop on VSS rose from 0.352% to 0.47% with release
+1.1's clock network, and fell to 0.202% in release 1.2, whose grid feeds the east arm's VSS rail under the notch.
 
 Open and known limits: the pin-order row above; SR-1 of the design review stays open as a known limitation: a tile
 holds two elevation planes, so voxels of a brick that straddles more plane intervals are misses, 3.64% of the example
 geometry's volume with 32x16x1 bricks, 4.32% with 16x16x2 and 15.68% with 8x8x8 (reference model,
 runs/model_miss_share.txt); the kit's density rules, which sign-off leaves out and which a probe found missed, since
 the block carries no fill shapes (the top's fill must cover its area, doc/integration.rst); the two aims of release
-1.1 that are missed (above); and the other weaknesses that runs/signoff_1_1.rst lists.
+1.1 that are missed (above); revision A's clk_core skew in release 1.2, 0.462 ns at the slow corner, 12 ps over
+release 1.1's 0.45 ns and within the specification's 0.60 ns (signoff/pending, own row `clock_tree_skew`); and the
+other weaknesses that runs/release_1_2.rst lists.
 
 ## Layout of the repository
 
