@@ -309,8 +309,9 @@ run release_1_2 built and signed off both revisions with them for release 1.2.
        the volume_start header waiting at the head opened in the gap after the first word had been
        applied and before the second packet ended.
      - medium
-     - ``registers_waiting`` also covers a register write packet passing through the node, so
-       writes in packets back to back reach one volume.
+     - ``registers_waiting`` also covers a write packet to 0x01 to 0x09 in the node from its byte 2
+       on, so writes to 0x01 to 0x09 that are carried out, in packets back to back with no other
+       packet between them, reach one volume.
      - volumes (writes one at a time); the back-to-back case is not in the bench
    * - PF-3
      - "One transfer ends within 8 ``clk_ring`` periods" is false for table words while the walker

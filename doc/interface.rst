@@ -602,15 +602,16 @@ reset, both sides use the reset values, so the DMA starts again with a volume_st
 core reset.
 
 A header with volume_start waits at the head of the input buffer while a register word is held in
-the core or the ring side still has register words to send (the set after a reset, registers
-written since they were last sent, or a register write packet passing through the node). Register
-writes in packets sent back to back, with no idle cycle between them, therefore reach the same
-volume. While
-volumes stream, a register write is applied with the first volume_start tile that opens more than
-100 ns after the write packet's status byte has left the node, and a volume_start tile that opens
-earlier may still use the old value. A write that comes while a volume_start tile waits for its walk
-holds the next volume_start header back until that walk starts, which takes about one tile period
-with the renderer ready.
+the core or the ring side still has register words to send (the set after a reset, registers written
+since they were last sent, or a write packet to 0x01 to 0x09 in the node from its byte 2 on). Writes
+to 0x01 to 0x09 that are carried out, in packets that follow each other with no idle cycle and no
+other packet between them, therefore reach the same volume. A packet that sends no register word,
+such as a refused write or a write to ``TABLE_INDEX``, leaves bytes 0 and 1 of the next packet open
+to a waiting header. While volumes stream, a register write is applied with the first volume_start
+tile that opens more than 100 ns after the write packet's status byte has left the node, and a
+volume_start tile that opens earlier may still use the old value. A write that comes while a
+volume_start tile waits for its walk holds the next volume_start header back until that walk starts,
+which takes about one tile period with the renderer ready.
 
 While no volume_start tile waits for its walk, the transfer of a register word ends within 8
 ``clk_ring`` periods (2 x 3 ``clk_ring`` and 2 x 3 ``clk_core`` periods of synchronization, 284 ns),

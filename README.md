@@ -133,8 +133,8 @@ on the mended RTL. The documents state the rules as built.
 
 An adversarial review of the change (doc/design_review.rst, PF-1 to PF-5) found no hang, lost word or
 volume with two sets, and five faults, which are fixed: a glitch of the held data's clock enable at a
-ring reset, writes in packets sent back to back that could reach two volumes, and three statements of the
-documents.
+ring reset, writes to 0x01 to 0x09 that are carried out, in packets sent back to back with no other packet
+between them, that could reach two volumes, and three statements of the documents.
 
 Run `port_fixes` (runs/port_fixes.rst) laid out revision A with the RTL of commit 6c7cbfe, before PF-1 and
 PF-2. Run `port_fixes_2` (runs/port_fixes_2.rst) laid out revision A with the final RTL (commit 7e94c54) and
