@@ -14,7 +14,8 @@ export OUT_DIR := $(BUILD)
 
 .PHONY: test model all synth floorplan pdn place cts groute route eco final gds scan-shift scan-shift-bad four-state four-state-bad utilization utilization-bad signoff picture-final congestion picture check-floorplan check-floorplan-bad early clean \
   clock-tree clock-tree-bad signoff-a signoff-b strip strip-final strip-gds check-strip check-strip-bad utilization-strip scan-shift-strip clock-tree-strip picture-strip views release \
-  eco-rehearsal eco-metal-bad spares spares-bad spares-strip direction direction-strip direction-bad
+  eco-rehearsal eco-metal-bad spares spares-bad spares-strip direction direction-strip direction-bad \
+  antenna-gds antenna-gds-strip antenna-gds-bad drc-banks drc-banks-strip drc-banks-bad
 
 all: place
 
@@ -36,12 +37,12 @@ $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/outline.tcl
 
 # Placement and slow-corner timing
 place: $(BUILD)/4_place.odb
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/spares.tcl flow/stage.tcl flow/load.tcl flow/buffer_chains.tcl flow/scan_chains.tcl flow/report_timing.tcl flow/outline.tcl $(CONSTRAINTS)
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb flow/place.tcl flow/spares.tcl flow/macro_diodes.tcl flow/stage.tcl flow/load.tcl flow/buffer_chains.tcl flow/scan_chains.tcl flow/report_timing.tcl flow/outline.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/4_place.log
 
 # Clock trees and timing repair at both corners
 cts: $(BUILD)/5_cts.odb
-$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/clock_network.tcl flow/stage.tcl flow/load.tcl flow/buffer_chains.tcl flow/outline.tcl $(CONSTRAINTS)
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb flow/cts.tcl flow/macro_diodes.tcl flow/clock_network.tcl flow/stage.tcl flow/load.tcl flow/buffer_chains.tcl flow/outline.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/5_cts.log
 
 # Global route
@@ -51,7 +52,7 @@ $(BUILD)/6_1_groute.odb: $(BUILD)/5_cts.odb flow/groute.tcl flow/bank_routing.tc
 
 # Fillers and detailed route
 route: $(BUILD)/6_route.odb
-$(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl flow/bank_routing.tcl flow/route_tail.tcl
+$(BUILD)/6_route.odb: $(BUILD)/6_1_groute.odb flow/route.tcl flow/bank_routing.tcl flow/route_tail.tcl flow/macro_diodes.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/6_route.log
 
 # Timing and electrical ECO on the routed database
@@ -63,7 +64,7 @@ eco: $(BUILD)/6_11_eco.odb
 # third round's took it from +0.089 to -0.447 ns.
 # $(1): build folder, $(2): round's input stage, $(3): output stage, $(4): electrical margin (%), $(5): setup margin (ns)
 define eco_round
-$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl flow/macro_diodes.tcl $(CONSTRAINTS)
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) ECO_MARGIN_PCT=$(4) ECO_SETUP_MARGIN=$(5) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/$(3).log
 endef
@@ -76,7 +77,7 @@ $(eval $(call eco_round,$(BUILD),6_5_eco,6_6_eco,30,0.3))
 # whose buffers it places by an estimate that ignores the bank in between (flow/eco_macro_pins.tcl)
 # $(1): build folder, $(2): round's input stage, $(3): output stage
 define eco_pins_round
-$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_macro_pins.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_macro_pins.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl flow/macro_diodes.tcl $(CONSTRAINTS)
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_macro_pins.tcl 2>&1 | tee $(1)/$(3).log
 endef
@@ -85,14 +86,14 @@ endef
 # that any moved arrivals change
 # $(1): build folder, $(2): input stage, $(3): output stage
 define eco_clock_round
-$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_clock.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_clock.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl flow/macro_diodes.tcl $(CONSTRAINTS)
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(1)/$(3).log
 endef
 # Repeaters on clock nets whose sg13g2_buf_16 driver leaves a far load over 140 ps (flow/eco_clock_repeaters.tcl),
 # which writes its input unchanged where there is none
 define eco_repeater_round
-$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_clock_repeaters.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_clock_repeaters.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl flow/macro_diodes.tcl $(CONSTRAINTS)
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_clock_repeaters.tcl 2>&1 | tee $(1)/$(3).log
 endef
@@ -108,7 +109,7 @@ $(eval $(call eco_pins_round,$(BUILD),6_10_eco,6_11_eco))
 # rounds' repair cannot buffer on extracted parasitics (flow/eco_long_wires.tcl); in run eco_ready
 # one such path stayed at -0.155 ns through five rounds and read +0.41 ns with it
 define eco_wires_round
-$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_long_wires.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl $(CONSTRAINTS)
+$(1)/$(3).odb: $(1)/$(2).odb flow/eco_extract.tcl flow/eco_long_wires.tcl flow/stage.tcl flow/outline.tcl flow/buffer_chains.tcl flow/bank_routing.tcl flow/route_tail.tcl flow/macro_diodes.tcl $(CONSTRAINTS)
 	OUT_DIR=$(1) ECO_IN=$(2) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(1)/$(3)_extract.log
 	OUT_DIR=$(1) ECO_IN=$(2) ECO_OUT=$(3) $(OPENROAD) flow/eco_long_wires.tcl 2>&1 | tee $(1)/$(3).log
 endef
@@ -184,7 +185,7 @@ release: $(BUILD)/final.gds $(A_VIEWS) $(BUILD_STRIP)/final.gds $(B_VIEWS)
 
 # Revision B: the south strip given up, as a change on revision A's final database
 strip: $(BUILD_STRIP)/7_1_strip.odb
-$(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/bank_routing.tcl flow/route_tail.tcl flow/outline.tcl
+$(BUILD_STRIP)/7_1_strip.odb: $(BUILD)/final.odb flow/strip.tcl flow/bank_routing.tcl flow/route_tail.tcl flow/macro_diodes.tcl flow/outline.tcl
 	mkdir -p $(BUILD_STRIP)
 	OUT_DIR=$(BUILD_STRIP) STRIP_FROM=$(BUILD)/final.odb $(OPENROAD) flow/strip.tcl 2>&1 | tee $(BUILD_STRIP)/7_1_strip.log
 
@@ -253,6 +254,35 @@ direction-bad: $(BUILD)/final.odb
 	! CHECK_DB=$(BUILD)/final.odb CHECK_CORNER=slow CHECK_SDC=build/direction_bad/func.sdc $(OPENROAD) \
 	  scripts/check_direction.tcl > build/direction_bad/check.log 2>&1
 	grep -q "FAIL no path from penalized_q\|FAIL .* reached from penalized_q are not bounded" build/direction_bad/check.log
+
+# Antenna ratios of the final GDS with the SRAMs' own metal and gates, a driver or diode counted only
+# from the metal layer that joins it; and a wire on a gate that must fail
+antenna-gds: $(BUILD)/final.gds
+	bash scripts/antenna_gds.sh $(BUILD)/final.gds scan_converter $(BUILD)/antenna_gds
+
+antenna-gds-strip: $(BUILD_STRIP)/final.gds
+	bash scripts/antenna_gds.sh $(BUILD_STRIP)/final.gds scan_converter $(BUILD_STRIP)/antenna_gds
+
+antenna-gds-bad:
+	mkdir -p build/antenna_bad
+	$(PYTHON_EXE) tests/cases/antenna_bad/long_wire.py build/antenna_bad/long_wire.gds
+	! bash scripts/antenna_gds.sh build/antenna_bad/long_wire.gds antenna_bad build/antenna_bad > build/antenna_bad/check.log 2>&1
+	grep -q "FAIL antenna .*: Ant.b_Metal1: 2, " build/antenna_bad/check.log
+
+# The kit's main and maximal DRC decks on the gaps between neighbouring banks of the final GDS; and
+# banks abutted, which must fail
+drc-banks: $(BUILD)/final.gds
+	bash scripts/drc_banks.sh $(BUILD)/final.gds scan_converter $(BUILD)/drc_banks
+
+drc-banks-strip: $(BUILD_STRIP)/final.gds
+	bash scripts/drc_banks.sh $(BUILD_STRIP)/final.gds scan_converter $(BUILD_STRIP)/drc_banks
+
+drc-banks-bad:
+	mkdir -p build/drc_banks_bad
+	$(PYTHON_EXE) tests/cases/drc_banks_bad/abutted.py build/drc_banks_bad/abutted.gds
+	! bash scripts/drc_banks.sh build/drc_banks_bad/abutted.gds banks_abutted build/drc_banks_bad > build/drc_banks_bad/check.log 2>&1
+	grep -q "FAIL main deck, bank gaps: NW.b: " build/drc_banks_bad/check.log
+	grep -q "FAIL main deck, bank gaps: M2.b: " build/drc_banks_bad/check.log
 
 utilization-strip: $(BUILD_STRIP)/final.odb
 	CHECK_DB=$(BUILD_STRIP)/final.odb UTILIZATION_LIMIT=56 $(OPENROAD) scripts/utilization.tcl
@@ -364,6 +394,8 @@ check-floorplan-bad: $(BUILD)/4_place.odb
 	grep -q "clock gate .* in the south strip" $(BUILD)/check_floorplan_bad.log
 	grep -q "chain 3: after .* reaches 2 scan inputs" $(BUILD)/check_floorplan_bad.log
 	grep -q "utilization above 52%" $(BUILD)/check_floorplan_bad.log
+	grep -q "banks of pairs 0 and 1 stand 0.00 um apart" $(BUILD)/check_floorplan_bad.log
+	grep -q "SRAM inputs without a diode within 40 um: 1," $(BUILD)/check_floorplan_bad.log
 
 # Constraints and taps before routing
 early: $(BUILD)/4_place.odb

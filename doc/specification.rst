@@ -596,11 +596,14 @@ Placement
 The beam buffer sets the floorplan. Its SRAMs have all their pins on one long edge, on Metal2, and
 block Metal1 to Metal4, so Metal5 (horizontal) is the only signal layer over them. The eight banks
 are therefore turned on their side (R90 and R270), 137 um wide and 703 um tall, in four pairs whose
-pin edges face a vertical channel. Neighbouring pairs abut back to back, since their outer long edges
-carry no pins. The channel and the band of the ring node under the banks grow with the outline, from
-80 um and 22 rows at a height of 1220 um, and the channel is rounded to whole sites. At the freeze
-outline the channel is 96.00 um, so a pair with its channel is 2 x 136.97 + 96.00 = 369.94 um wide.
-The four pairs take 1479.76 um of the 1760.16 um of the west part, from (184.40, 158.76) up to
+pin edges face a vertical channel. Neighbouring pairs stand back to back, since their outer long
+edges carry no pins, 1.92 um apart. The banks' NWell reaches that edge and their Metal2 comes within
+0.03 um of it, so abutted banks would break the kit's NWell and Metal2 spacing (NW.b, M2.b), and
+1.92 um also clears the 1.80 um that NW.b1 asks between wells of different nets. The channel and the
+band of the ring node under the banks grow with the outline, from 80 um and 22 rows at a height of
+1220 um, and the channel is rounded to whole sites. At the freeze outline the channel is 96.00 um, so
+a pair with its channel is 2 x 136.97 + 96.00 = 369.94 um wide. The four pairs and the three gaps
+take 1485.52 um of the 1760.16 um of the west part, from (178.64, 158.76) up to
 y = 861.59 um, and end one channel short of the notch edge, so that the voxel handshake pins there
 stay reachable and the gap holds a strap pair. The pin edges keep a halo of 5 um, which leaves 86 um
 in each channel for the capture flops, the word select, the axial interpolation and the tie cells.
@@ -616,6 +619,14 @@ pins lie on its north edge.
 Write data enter the channels from the line interpolator above, the voxel coordinates enter from
 below and climb to the read address pins in the middle of the edge, and the four axial results leave
 at the bottom towards the trilinear interpolator at the inner corner.
+
+The flow's antenna check counts an SRAM input's gate but not the SRAM's own wire behind the pin, which
+the kit's view gives per pin (``ANTENNAMAXAREACAR``). Against the cumulative limit of 200, that wire
+takes 40 to 82 at six of the eight address pins of each SRAM port (four of the six of the neighbour
+store) and at most 24 at every other input. The placement stage therefore puts an ``sg13g2_antennanp``
+beside each address input of the first group that logic drives, 112 in all, fixed before global
+placement, and the route stages repair every other ratio to 15% under the limit. The floorplan check
+fails on such an input without a diode within 40 um on its net.
 
 .. list-table::
    :header-rows: 1

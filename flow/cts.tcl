@@ -278,7 +278,7 @@ foreach gate $clock_gates {
 lassign [mean_point $all_core] centroid_x centroid_y
 set channel_centres {}
 for {set pair 0} {$pair < 4} {incr pair} {
-  lappend channel_centres [um [expr {$bank_x + $pair * $pair_width + $bank_width + $channel / 2}]]
+  lappend channel_centres [um [expr {$bank_x + $pair * $pair_pitch + $bank_width + $channel / 2}]]
 }
 set distribution_x [lindex [lsort -integer -index 1 [lmap x $channel_centres { list $x [expr {abs($x - $centroid_x)}] }]] 0 0]
 set distribution [list $distribution_x $centroid_y]
@@ -501,6 +501,8 @@ puts "buffer chains: [remove_buffer_chains 10] followers removed"
 repair_timing -hold -hold_margin 0.05
 legalize_above_strip
 set_case_analysis 0 $test_inputs
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes::reconnect
 foreach gate $clock_gates { $gate setPlacementStatus PLACED }
 check_placement -verbose
 global_connect

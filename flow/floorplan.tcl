@@ -73,10 +73,10 @@ proc place_at {inst x y orient} {
 
 # Beam buffer banks
 # Each bank stands on its side with its pin edge facing the channel of its pair: the even bank R90
-# (pins east), the odd bank R270 (pins west). Pairs abut at their pinless long edges. The block stands
+# (pins east), the odd bank R270 (pins west). Pairs stand back to back, pair_gap apart. The block stands
 # above the south strip and the ring node and leaves the north band to the line interpolator.
 foreach pair [lsort -integer [dict keys $banks]] {
-  set x [expr {$bank_x + $pair * $pair_width}]
+  set x [expr {$bank_x + $pair * $pair_pitch}]
   place_at [dict get $banks $pair even] $x $bank_y R90
   place_at [dict get $banks $pair odd] [expr {$x + $bank_width + $channel}] $bank_y R270
 }

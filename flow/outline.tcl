@@ -55,7 +55,13 @@ set scale [expr {$height / 1220.0}]
 set channel [expr {round(80.0 * $scale / $site_width) * $site_width}]
 set bank_y [expr {($strip_rows + round(22 * $scale)) * $row_height}]
 set pair_width [expr {2 * $bank_width + $channel}]
-set bank_x [expr {$corner_x - $channel - 4 * $pair_width}]
+
+# Neighbouring pairs stand 1.92 um apart. The banks' NWell reaches their pinless long edge and their
+# Metal2 comes within 0.03 um of it, so abutted banks break NW.b and M2.b of the kit's rules. The
+# gap also clears the 1.80 um of NW.b1, which applies where the two wells are not seen as one net.
+set pair_gap 1.92
+set pair_pitch [expr {$pair_width + $pair_gap}]
+set bank_x [expr {$corner_x - $channel - 4 * $pair_width - 3 * $pair_gap}]
 set bank_top [expr {$bank_y + $bank_height}]
 
 # Upright macros

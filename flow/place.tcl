@@ -16,7 +16,7 @@ proc um {value} { expr {round($value * $::micron)} }
 # detailed placer would take them for full blockages, so they go before legalization.
 set channel_blockages {}
 set channel_x {}
-for {set pair 0} {$pair < 4} {incr pair} { lappend channel_x [expr {$bank_x + $pair * $pair_width + $bank_width}] }
+for {set pair 0} {$pair < 4} {incr pair} { lappend channel_x [expr {$bank_x + $pair * $pair_pitch + $bank_width}] }
 lappend channel_x [expr {$corner_x - $channel}]
 foreach x $channel_x {
   set blockage [odb::dbBlockage_create $block [um $x] [um $bank_y] [um [expr {$x + $channel}]] [um $bank_top]]
@@ -52,6 +52,10 @@ odb::dbBlockage_create $block [expr {[$box xMin] - [um $macro_halo]}] 0 [um $wid
 # Spare-cell islands, fixed before global placement (flow/spares.tcl)
 source [file join [file dirname [info script]] spares.tcl]
 spares::insert
+
+# Antenna diodes beside the SRAMs' address inputs, fixed before global placement (flow/macro_diodes.tcl)
+source [file join [file dirname [info script]] macro_diodes.tcl]
+macro_diodes::insert
 
 # Global placement
 # The target density sits a little above the core's 52%, so the placer spreads cells evenly between
@@ -188,6 +192,7 @@ repair_design -slew_margin 20 -cap_margin 20
 leave_notch
 detailed_placement
 optimize_mirroring
+macro_diodes::reconnect
 foreach gate $clock_gates { $gate setPlacementStatus PLACED }
 check_placement -verbose
 global_connect

@@ -1,4 +1,5 @@
 # Fill, detailed route and antenna repair, shared by the route, ECO and strip stages
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 # Fill stays where it stands. A stage takes the fill out before its edits and fills every gap again
 # afterwards. Where a gap is unchanged, the new fill lies exactly as the old did, and once the
@@ -40,7 +41,9 @@ proc restore_fill_names {} {
 # Filler cells are plain ones only: decap cells break M1.b beside some cells. Antennas that the
 # detailed routes still break get diodes in place of fillers, and the router connects them, up to
 # three rounds. The diodes' incremental global route allows congestion, or it marks the guides
-# congested and the detailed router refuses them (DRT-0352, strip trial).
+# congested and the detailed router refuses them (DRT-0352, strip trial). The repair keeps every ratio
+# 15% under the limit, since the check does not count the SRAMs' own wire behind their pins, which
+# takes up to 12% of the limit at the data, clock and enable pins (flow/macro_diodes.tcl).
 # The antenna repair sets each gate that it protects to PLACED once its diodes are placed, fixed
 # cells too: in run port_fixes_2's route stage a spare flop on a clock leaf lost its FIRM status so.
 # Every cell that was fixed before the repair is fixed again after it.
@@ -56,7 +59,7 @@ proc fill_and_route {stage drc_report} {
   }
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -ratio_margin 10 -allow_congestion
+    repair_antennas sg13g2_antennanp -ratio_margin 15 -allow_congestion
     filler_placement -prefix "FILL_${stage}_${round}_" $::fill_masters
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
@@ -105,10 +108,11 @@ proc route_unrouted {drc_report} {
   if {[llength $nets]} { error "route: [llength $nets] nets still have no wire: [join [lrange $nets 0 9] {, }]" }
 }
 
-# The nets that an ECO round touched (a dict of name and net) are routed again: their wires go, the
-# round's incremental global route lays their guides with the banks open to it, and the fill, detailed
-# route and antenna repair above finish them.
+# The nets that an ECO round touched (a dict of name and net), and those that the SRAM pins' diodes
+# changed, are routed again: their wires go, the round's incremental global route lays their guides
+# with the banks open to it, and the fill, detailed route and antenna repair above finish them.
 proc eco_route {touched reports stage_out} {
+  set touched [dict merge $touched [macro_diodes::reconnect]]
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }

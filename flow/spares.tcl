@@ -173,7 +173,7 @@ proc spares::insert {} {
 
   # Bank channels: centred across, at a third and two thirds of the height
   for {set pair 0} {$pair < 4} {incr pair} {
-    set x0 [expr {$::bank_x + $pair * $::pair_width + $::bank_width}]
+    set x0 [expr {$::bank_x + $pair * $::pair_pitch + $::bank_width}]
     set search [list [um $x0] [spares::um $::bank_y] [spares::um [expr {$x0 + $::channel}]] [spares::um $::bank_top]]
     foreach fraction {1 2} {
       set point [list [spares::um [expr {$x0 + $::channel / 2}]] [spares::um [expr {$::bank_y + $fraction * $::bank_height / 3}]]]

@@ -110,7 +110,33 @@ if {[llength $macros] != 11} { fail "[llength $macros] macros instead of 11" }
 dict for {pair sides} $banks {
   set gap [expr {[um [[dict get $sides odd] xMin]] - [um [[dict get $sides even] xMax]]}]
   if {abs($gap - $channel) > 0.5} { fail "channel of bank pair $pair is $gap um" }
+  set next [expr {$pair + 1}]
+  if {[dict exists $banks $next]} {
+    set gap [expr {[um [[dict get $banks $next even] xMin]] - [um [[dict get $sides odd] xMax]]}]
+    if {$gap < $pair_gap - 0.001} { fail [format "banks of pairs %d and %d stand %.2f um apart, under %.2f um" $pair $next $gap $pair_gap] }
+  }
 }
+
+# Antenna diodes: each SRAM input of flow/macro_diodes.tcl has a diode on its net within 40 um
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [info script]] .. flow macro_diodes.tcl]
+set diode_pins [macro_diodes::pins $block]
+set bare_pins {}
+foreach pin $diode_pins {
+  lassign $pin inst term net
+  set box [$term getBBox]
+  set covered 0
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] ne $macro_diodes::master} continue
+    set diode [[$other getInst] getBBox]
+    set distance [expr {abs(([$diode xMin] + [$diode xMax] - [$box xMin] - [$box xMax]) / 2) + abs(([$diode yMin] + [$diode yMax] - [$box yMin] - [$box yMax]) / 2)}]
+    if {[um $distance] <= 40.0} { set covered 1 }
+  }
+  if {!$covered} { lappend bare_pins "[$inst getName]/[[$term getMTerm] getName]" }
+}
+puts "SRAM inputs that take diodes: [llength $diode_pins]"
+if {[llength $diode_pins] == 0} { fail "no SRAM input takes a diode" }
+if {[llength $bare_pins]} { fail "SRAM inputs without a diode within 40 um: [llength $bare_pins], such as [lindex $bare_pins 0]" }
 
 # Pins: side and layer
 foreach term [$block getBTerms] {

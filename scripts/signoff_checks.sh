@@ -13,6 +13,12 @@ mkdir -p build
 signoff run signoff/$revision.toml ${SIGNOFF_ARGS:-} > build/signoff_$revision.log 2>&1 &
 signoff_run=$!
 
+# The antenna deck on the whole GDS takes about as long, so it runs beside it too
+antenna_target=antenna-gds
+[ "$revision" = scan_converter_strip ] && antenna_target=antenna-gds-strip
+make $antenna_target > build/antenna_gds_$revision.log 2>&1 &
+antenna_run=$!
+
 case $revision in
   scan_converter)
     step scan_shift make scan-shift
@@ -28,6 +34,9 @@ case $revision in
     step spares_bad make spares-bad
     step direction make direction
     step direction_bad make direction-bad
+    step drc_banks make drc-banks
+    step drc_banks_bad make drc-banks-bad
+    step antenna_gds_bad make antenna-gds-bad
     ;;
   scan_converter_strip)
     step strip make check-strip
@@ -37,12 +46,21 @@ case $revision in
     step clock_tree_strip make clock-tree-strip
     step spares_strip make spares-strip
     step direction_strip make direction-strip
+    step drc_banks_strip make drc-banks-strip
     ;;
   *)
     echo "unknown revision $revision"
     exit 2
     ;;
 esac
+
+finish_antenna() {
+  wait "$antenna_run"
+  local status=$?
+  tail -n 20 build/antenna_gds_$revision.log
+  return $status
+}
+step antenna_gds finish_antenna
 
 finish() {
   wait "$signoff_run"

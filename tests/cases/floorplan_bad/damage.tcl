@@ -21,3 +21,18 @@ for {set index 0} {$index < 2500} {incr index} {
   $inst setLocation [expr {100 * [$block getDbUnitsPerMicron]}] [expr {400 * [$block getDbUnitsPerMicron]}]
   $inst setPlacementStatus PLACED
 }
+
+# Moves the even bank of pair 1 against the odd bank of pair 0
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  if {[regexp {g_pair\\?\[0\\?\].*u_bank_odd} [$inst getName]]} { set odd_bank $inst }
+  if {[regexp {g_pair\\?\[1\\?\].*u_bank_even} [$inst getName]]} { set even_bank $inst }
+}
+set shift [expr {[[$even_bank getBBox] xMin] - [[$odd_bank getBBox] xMax]}]
+lassign [$even_bank getLocation] x y
+$even_bank setPlacementStatus PLACED
+$even_bank setLocation [expr {$x - $shift}] $y
+$even_bank setPlacementStatus FIRM
+
+# Takes the first diode beside an SRAM input off its net
+[[$block findInst macro_diode_000] findITerm A] disconnect
