@@ -620,13 +620,15 @@ Write data enter the channels from the line interpolator above, the voxel coordi
 below and climb to the read address pins in the middle of the edge, and the four axial results leave
 at the bottom towards the trilinear interpolator at the inner corner.
 
-The flow's antenna check counts an SRAM input's gate but not the SRAM's own wire behind the pin, which
-the kit's view gives per pin (``ANTENNAMAXAREACAR``). Against the cumulative limit of 200, that wire
-takes 40 to 82 at six of the eight address pins of each SRAM port (four of the six of the neighbour
-store) and at most 24 at every other input. The placement stage therefore puts an ``sg13g2_antennanp``
-beside each address input of the first group that logic drives, 112 in all, fixed before global
-placement, and the route stages repair every other ratio to 15% under the limit. The floorplan check
-fails on such an input without a diode within 40 um on its net.
+The flow's antenna check counts an SRAM input's gate but not the SRAM's own wire behind the pin,
+which the kit's view gives per pin (``ANTENNAMAXAREACAR``), up to 82 of the cumulative limit of 200
+at the address pins and at most 24 at every other input. The kit's antenna deck on the GDS, with a
+driver or diode counted only from the metal that joins it, reads still more: 217 to 222 at three
+banks' ADDR[3] inputs (21.5 of own wire) where the flow's check read 68 (run record *Layout fixes:
+bank gaps and SRAM address diodes*). The placement stage therefore puts an ``sg13g2_antennanp``
+beside every SRAM address input that logic drives, 150 in all, fixed before global placement, and
+the route stages repair every other ratio to 15% under the limit. The floorplan check fails on an
+address input without a diode within 40 um on its net.
 
 .. list-table::
    :header-rows: 1

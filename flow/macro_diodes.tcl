@@ -1,54 +1,27 @@
 # Antenna diodes beside the SRAMs' address inputs, for the placement stage
 #
 # The flow's antenna check counts an SRAM input's gate but not the SRAM's own wire behind the pin,
-# which the kit's view gives per pin as ANTENNAMAXAREACAR. Of the cumulative limit of 200, that wire
-# takes 40 to 82 at most address pins, and at most 24 at the data, clock, enable and other inputs.
-# The route stages repair every ratio to 15% under the limit, which covers the second group. Each
-# input of the first group that logic drives gets a diode beside it, fixed before global placement,
+# which the kit's view gives per pin as ANTENNAMAXAREACAR: up to 82 of the cumulative limit of 200 at
+# the address pins. The kit's antenna deck on the GDS, with a driver or diode counted only from the
+# metal that joins it, reads more than the flow's check plus that figure: in run layout_fixes the
+# ADDR[3] inputs of three banks (21.5 of own wire) read 217 to 222, with the flow's check at 68. Every
+# address input that logic drives therefore gets a diode beside it, fixed before global placement,
 # so that its ratio holds whatever the route. A repair that buffers such a net can leave the diode on
 # the driver's side of the new buffer, so every stage that repairs puts the diodes back on their pins'
 # nets before it routes or writes its database.
 
 namespace eval macro_diodes {}
-set macro_diodes::own_limit 30.0
 set macro_diodes::master sg13g2_antennanp
 
-# Own-wire ratio of each pin of an SRAM, the largest over its layers, from the kit's LEF
-proc macro_diodes::own_ratios {master_name} {
-  set path $::kit/sg13g2_sram/lef/$master_name.lef
-  set file [open $path]
-  set lines [split [read $file] "\n"]
-  close $file
-  set ratios {}
-  set pin ""
-  foreach line $lines {
-    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
-      set pin $name
-    } elseif {[regexp {^\s*ANTENNAMAXAREACAR\s} $line]} {
-      if {![regexp {^\s*ANTENNAMAXAREACAR\s+([0-9.]+)\s+LAYER\s+\S+\s*;\s*$} $line -> value] || $pin eq ""} {
-        error "macro diodes: cannot read \"[string trim $line]\" in $path"
-      }
-      if {![dict exists $ratios $pin] || $value > [dict get $ratios $pin]} { dict set ratios $pin $value }
-    }
-  }
-  return $ratios
-}
-
-# SRAM input pins over the own-wire limit whose net logic drives: a list of {inst iterm net}
+# SRAM address inputs whose net logic drives: a list of {inst iterm net}
 proc macro_diodes::pins {block} {
   set pins {}
-  set ratios {}
   foreach inst [$block getInsts] {
     if {![$inst isBlock]} continue
-    set master_name [[$inst getMaster] getName]
-    if {![dict exists $ratios $master_name]} { dict set ratios $master_name [macro_diodes::own_ratios $master_name] }
     foreach term [$inst getITerms] {
-      if {![$term isInputSignal]} continue
+      if {![$term isInputSignal] || ![string match {[AB]_ADDR\[*} [[$term getMTerm] getName]]} continue
       set net [$term getNet]
       if {$net eq "NULL"} continue
-      set pin [[$term getMTerm] getName]
-      if {![dict exists $ratios $master_name $pin]} { error "macro diodes: $master_name/$pin has no antenna ratio in the kit's view" }
-      if {[dict get $ratios $master_name $pin] <= $macro_diodes::own_limit} continue
       set tied 0
       foreach other [$net getITerms] {
         if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { set tied 1 }
@@ -87,7 +60,7 @@ proc macro_diodes::insert {} {
     lappend taken [list $x $y [expr {$x + $width}] [expr {$y + [spares::um $::row_height]}]]
     incr index
   }
-  puts "macro diodes: $index beside SRAM inputs whose own wire takes more than $macro_diodes::own_limit of the antenna limit"
+  puts "macro diodes: $index beside SRAM address inputs"
   return $index
 }
 

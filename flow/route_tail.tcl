@@ -42,8 +42,8 @@ proc restore_fill_names {} {
 # detailed routes still break get diodes in place of fillers, and the router connects them, up to
 # three rounds. The diodes' incremental global route allows congestion, or it marks the guides
 # congested and the detailed router refuses them (DRT-0352, strip trial). The repair keeps every ratio
-# 15% under the limit, since the check does not count the SRAMs' own wire behind their pins, which
-# takes up to 12% of the limit at the data, clock and enable pins (flow/macro_diodes.tcl).
+# 15% under the limit, since the check does not count the SRAMs' own wire behind their pins, up to 12%
+# of the limit at the data, clock and enable pins (the address pins have diodes, flow/macro_diodes.tcl).
 # The antenna repair sets each gate that it protects to PLACED once its diodes are placed, fixed
 # cells too: in run port_fixes_2's route stage a spare flop on a clock leaf lost its FIRM status so.
 # Every cell that was fixed before the repair is fixed again after it.

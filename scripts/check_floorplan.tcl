@@ -118,7 +118,6 @@ dict for {pair sides} $banks {
 }
 
 # Antenna diodes: each SRAM input of flow/macro_diodes.tcl has a diode on its net within 40 um
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 source [file join [file dirname [info script]] .. flow macro_diodes.tcl]
 set diode_pins [macro_diodes::pins $block]
 set bare_pins {}
