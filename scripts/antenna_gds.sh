@@ -10,6 +10,9 @@ top=${2:?top cell}
 out=${3:?output folder}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$out"
+# The decks take relative paths from the input's folder
+out=$(realpath "$out")
+gds=$(realpath "$gds")
 rm -f "$out/antenna.lyrdb"
 
 # Each change must find its line, or the kit's deck has changed under the script

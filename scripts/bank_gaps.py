@@ -1,5 +1,5 @@
 # The gaps between neighbouring beam buffer banks, cut out of a GDS with 10 um on every side, as one
-# GDS for the kit's DRC decks
+# flat GDS for the kit's DRC decks, and the cut windows in um, one per line, beside it (.windows)
 # argv: GDS, top cell, output GDS
 import sys
 
@@ -32,6 +32,11 @@ if not clips:
 gaps = layout.create_cell("bank_gaps")
 for box in clips:
     gaps.insert(db.CellInstArray(layout.clip(top.cell_index(), box), db.Trans()))
+layout.flatten(gaps.cell_index(), -1, True)
+with open(target + ".windows", "w") as windows:
+    for box in clips:
+        window = box.to_dtype(layout.dbu)
+        windows.write(f"{window.left:.3f} {window.bottom:.3f} {window.right:.3f} {window.top:.3f}\n")
 options = db.SaveLayoutOptions()
 options.select_cell(gaps.cell_index())
 layout.write(target, options)
