@@ -140,7 +140,7 @@ run release_1_2 built and signed off both revisions with them for release 1.2.
        82% local density.
      - high
      - Banks moved down to just above the ring node's band (y = 158.76 um at the trial outline),
-       pairs abutted back to back, north band about 585 um deep.
+       pairs back to back (1.92 um apart), north band about 585 um deep.
      - placement_trial (52.2% over the free core), first_pass (global route without overflow,
        detailed route without violations)
    * - DR-12

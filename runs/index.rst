@@ -216,6 +216,17 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - 0 (A, B)
      - 1.31 (51.96%, A), 1.31 (55.97%, B)
      - release_1_2.rst
+   * - layout_fixes
+     - bank pairs 1.92 um apart and diodes on 112 SRAM address inputs (commit 19ca1db): revision A
+       to its first ECO round, stopped in the second (GRT-0703); the routed database checked by the
+       kit's DRC decks at the bank gaps (clean) and the antenna deck (three ADDR[3] inputs over)
+     - -0.71 (A, the flow's extraction of the route stage)
+     - -3.32 (A, same)
+     - -0.03 (A, same)
+     - 0 (A)
+     - 0 (A, detailed route)
+     - 1.24 (49.3%, A, placement)
+     - layout_fixes.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two

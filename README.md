@@ -182,6 +182,38 @@ the least. Its sign-off ended SIGNOFF FAIL with 27 checks passed, `frozen` (0 ch
 `routing`, `lvs` and `parasitics` on the two open nets of its base, and `record`, which needs one run with
 `--record` to write the rehearsal's row.
 
+## Layout fixes after release 1.2
+
+Two faults of the layouts of releases 1.0 to 1.2 did not show in sign-off, whose `drc` runs the kit's main deck
+without the maximal one at this size and whose `antenna` is the flow's own check.
+
+- Neighbouring bank pairs stood abutted. The 2P SRAM's NWell reaches its pinless long edge and its Metal2 comes within
+  0.03 um of it, so the kit's main deck finds NW.b and M2.b along each of the three pair boundaries. The pairs now
+  stand 1.92 um apart (flow/outline.tcl), which clears NW.b, M2.b and the 1.80 um of NW.b1, and the bank block starts
+  at x = 178.64 um instead of 184.40 um. The channels keep their 96.00 um.
+- The flow's antenna check counts an SRAM input's gate but not the SRAM's own wire behind the pin, which the kit's
+  view gives per pin (`ANTENNAMAXAREACAR`, up to 82 of the cumulative limit of 200 at the address pins), and the
+  kit's antenna deck on the GDS, with a driver or diode counted only from the metal that joins it, reads more
+  still. So an address input that the flow's check passed could break the limit on the GDS. The placement stage
+  now puts a fixed `sg13g2_antennanp` beside every SRAM address input that logic drives (150, flow/macro_diodes.tcl),
+  every stage that repairs puts them back on their pins' nets, and the route stages' antenna repair keeps every
+  other ratio 15% under the limit (10% before).
+
+Two own checks now cover both faults on the final GDS of each revision: `make drc-banks` runs the kit's main and
+maximal decks on the bank gaps, cut out with 10 um around them (scripts/drc_banks.sh), and `make antenna-gds`
+runs the kit's antenna deck changed to count a driver or diode only from the metal layer that joins it, on the
+whole GDS (scripts/antenna_gds.sh). The floorplan check holds the pair gap and fails on an address input
+without its diode.
+
+Neither fix has been through `make signoff`, so no release carries them, and the released layouts of
+releases 1.0 to 1.2 break both rules. Run `layout_fixes` (runs/layout_fixes.rst) built revision A with a first
+form of the diodes (112, only the address inputs whose own wire exceeds 30) to its routed database, and its
+second ECO round then stopped on an error of the incremental global route (GRT-0703), which two attempts did
+not get past. On that routed database the kit's main and maximal decks find nothing at the three gaps, and the
+antenna deck found the ADDR[3] inputs of three banks at 217.1 to 221.9 against 200, which the diodes on every
+address input answer; that form has run through placement only (signoff/pending, rows `antenna_gds`,
+`drc_banks` and `eco_rounds`).
+
 ## Targets and results
 
 Figures come from `signoff run signoff/scan_converter.toml --record` and `signoff run
@@ -213,7 +245,7 @@ timed by the kit's Liberty views at every corner. Clock figures are at the slow 
 | Moved share of the strip change | <= 20% |  |  |  | 857 of 73,509 standard cells (1.17%); 61.53% of instances with fill, which was placed again | 864 of 73,702 (1.17%); 14,291 of 190,545 instances with fill (7.50%) | 938 of 75,571 (1.24%), against revision A's final database; the strip stage moved 862 (1.14%); 13,858 of 190,460 instances with fill (7.28%) |
 | Frozen items against revision A | unchanged |  |  |  | logic, ports and pin shapes pass (`frozen`); pin order open ('tool:' row); macros, clock gates, west, north, east and notch pins unchanged (scripts/check_strip.tcl) | same | same |
 | Static IR drop | <= 3% per rail | VDD 0.169% (2.02 mV), VSS 0.352% (4.22 mV) | VDD 0.15% (1.79 mV), VSS 0.47% (5.63 mV) | VDD 0.150% (1.80 mV), VSS 0.202% (2.42 mV) | VDD 0.166% (1.99 mV), VSS 0.350% (4.20 mV) | VDD 0.15% (1.79 mV), VSS 0.47% (5.69 mV) | VDD 0.147% (1.76 mV), VSS 0.198% (2.37 mV) |
-| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim | clean | pass | pass | pass | pass | pass | pass |
+| DRC (main and extra rules), LVS, routing, antenna, crossings, gatesim, as sign-off runs them (the kit's decks on the GDS find the two faults of section "Layout fixes after release 1.2") | clean | pass | pass | pass | pass | pass | pass |
 | Bench, mutants, coverage | every run; 26/30 and 14/20; 90% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.2% | pass; mutants 100% and 100% (control), lines 99.8%, branches 99.3% | (revision A's RTL) | (revision A's RTL) | (revision A's RTL) |
 | Scan, four-state | 8 chains shift; no unknown control output | pass, and both fail on their bad inputs | pass, and both fail on their bad inputs | pass, and both fail on their bad inputs (8 chains, 10,774 flops) | scan: 8 chains shift | scan: 8 chains shift | scan: 8 chains shift |
 | Hand-off views | LEF, Liberty x3 (func; shift-mode x3 from the fixes at the ports on), pin file | equal to the rebuilt ones (`rebuilt`) | committed in views/, equal to the rebuilt ones (`rebuilt`) | func and shift at three corners, LEF, pins; committed in views/ from run port_fixes_2, equal to the rebuilt ones (`rebuilt`) | equal to the rebuilt ones | committed in views/, equal to the rebuilt ones | func and shift at three corners, LEF, pins; committed in views/, equal to the rebuilt ones (`rebuilt` at `--release`) |
@@ -230,8 +262,9 @@ geometry's volume with 32x16x1 bricks, 4.32% with 16x16x2 and 15.68% with 8x8x8 
 runs/model_miss_share.txt); the kit's density rules, which sign-off leaves out and which a probe found missed, since
 the block carries no fill shapes (the top's fill must cover its area, doc/integration.rst); the two aims of release
 1.1 that are missed (above); revision A's clk_core skew in release 1.2, 0.462 ns at the slow corner, 12 ps over
-release 1.1's 0.45 ns and within the specification's 0.60 ns (signoff/pending, own row `clock_tree_skew`); and the
-other weaknesses that runs/release_1_2.rst lists.
+release 1.1's 0.45 ns and within the specification's 0.60 ns (signoff/pending, own row `clock_tree_skew`); the
+two layout faults of the released layouts and the state of their fixes (section "Layout fixes after release
+1.2"); and the other weaknesses that runs/release_1_2.rst lists.
 
 ## Layout of the repository
 
@@ -282,11 +315,13 @@ check is seen to fail on a bad input in the same run.
 | Scan shift through every chain of the final netlist (both revisions) | scripts/scan_shift.sh | a bypassed flop |
 | Four-state simulation: no control output unknown after reset (Icarus) | tb/four_state/run.sh | the core reset left out |
 | Utilization of the routed database: 52% (A), 56% (B) | scripts/utilization.tcl | a 40% limit |
-| Floorplan and scan targets, utilization at most 52%, on the placed (CI) and the routed database (A) | scripts/check_floorplan.tcl | a damaged placed copy (CI): a clock gate in the strip, a cut chain, 4.5 points more cell area |
+| Floorplan and scan targets, utilization at most 52%, bank pairs 1.92 um apart, a diode beside each SRAM address input of flow/macro_diodes.tcl, on the placed (CI) and the routed database (A) | scripts/check_floorplan.tcl | a damaged placed copy (CI): a clock gate in the strip, a cut chain, 4.5 points more cell area, two banks abutted, a diode off its net |
 | Direction recurrence at three corners (both revisions): every path from penalized_q, cost_q, candidate_q, first_q and direction_q into direction_q bounded by the 5.882 ns set_max_delay, and its slack | scripts/check_direction.tcl | constraints that leave penalized_q out of the bound |
 | Clock trees at three corners, both modes: slew at every tree pin, skew, insertion, SRAM lead | scripts/clock_tree.tcl | a 50 ps slew limit |
 | Strip change: depth and share, moved share, macros, clock gates, pins, spare and revision cells against revision A | scripts/check_strip.tcl | a moved clock gate, pin and spare cell |
 | Spare islands and stepping field (both revisions): islands, cells per kind, area, tie loads, clocks and chains of the spare flops, worst reach, stepping value | scripts/check_spares.tcl | an island removed and two stepping bits on one net |
+| Kit's main and maximal DRC decks on the gaps between neighbouring banks of the final GDS (both revisions) | scripts/drc_banks.sh | the eight banks with their pairs abutted |
+| Antenna ratios of the final GDS with the SRAMs' own metal, a driver or diode counted only from the metal that joins it (both revisions) | scripts/antenna_gds.sh | an inverter with 2000 um of Metal1 on its input |
 
 The metal-only ECO stage (flow/eco_metal.tcl) stops on an ECO file that it cannot read (`make eco-metal-bad`,
 tests/cases/eco_bad/unreadable.eco), and `make eco-rehearsal` runs it and its own sign-off; neither is part of
