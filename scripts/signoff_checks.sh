@@ -54,21 +54,15 @@ case $revision in
     ;;
 esac
 
-finish_antenna() {
-  wait "$antenna_run"
-  local status=$?
-  tail -n 20 build/antenna_gds_$revision.log
-  return $status
-}
-step antenna_gds finish_antenna
-
+# A background run's status, with the end of its log: $1 process, $2 log, $3 lines
 finish() {
-  wait "$signoff_run"
+  wait "$1"
   local status=$?
-  tail -n 40 build/signoff_$revision.log
+  tail -n "$3" "$2"
   return $status
 }
-step signoff finish
+step antenna_gds finish "$antenna_run" build/antenna_gds_$revision.log 20
+step signoff finish "$signoff_run" build/signoff_$revision.log 40
 
 echo "$revision: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
