@@ -99,6 +99,11 @@ V1.a and 45 more rules, all at the cut). The check now flattens the cut layout a
 within 2 um of a window's edge, and reports their count. On the eight banks abutted (its bad input) it
 reads M2.b 3102 and NW.b 12, all at the pair boundaries.
 
+The kit's main deck on the whole GDS (ihp-sg13g2.drc, four threads, 17:21 to 17:54 UTC) gave 16
+markers, all metal1_pin_Offgrid inside the kit's cell ``RM_IHPSG13_1P_BLDRV`` of the 1P SRAMs, and
+none elsewhere: no NW.b and no M2.b. The maximal deck on the whole GDS, started at the same time, had
+not ended when the session closed, and its result is not known.
+
 The antenna markers are gates inside three banks, next to the pins of ADDR[3]: write address of pair 0's
 odd bank (217.1) and pair 2's even bank (221.9), read address of pair 1's even bank (219.2). These pins
 had no diode, since their own wire (21.5, given on Metal3) is under 30. The flow's check reads the net
