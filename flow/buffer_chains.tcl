@@ -9,8 +9,8 @@
 # repeater on a long wire, which stands far from the buffer before it, stays.
 # A signal buffer whose input net is driven by another buffer within reach um,
 # with this one as its only load, is a delay without a wire to drive. Every such follower is removed and
-# its loads go to its input net.
-proc remove_buffer_chains {reach} {
+# its loads go to its input net. A follower on a net named in the dict settled stays (see flow/eco.tcl).
+proc remove_buffer_chains {reach {settled {}}} {
   set block [ord::get_db_block]
   set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
   set followers {}
@@ -20,6 +20,7 @@ proc remove_buffer_chains {reach} {
     set output [[$inst findITerm X] getNet]
     if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] eq "CLOCK" || [$output getSigType] eq "CLOCK"} continue
     if {[llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
+    if {[dict exists $settled [$input getName]] || [dict exists $settled [$output getName]]} continue
     set driver NULL
     set loads 0
     foreach iterm [$input getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads } }

@@ -108,6 +108,13 @@ if {[catch {
 # and the setup slack fell from -0.58 to -3.69 ns. A round adds no sg13g2_buf_1, and its new cells
 # are sized again on placement's estimate of their wires. (Global-route estimates here stopped at
 # an incomplete route of the congested incremental global route, RSZ-0074.)
+# Buffer chains that this repair stacks go again below, but only followers whose two nets are both
+# new, since removing a buffer joins the global routes of its nets. In run layout_fixes' second round
+# the repair stacked seven buffers at one spot ahead of one that drove a routed net. With all eight
+# taken out, the last removal stopped the round on GRT-0703 (no route segment at the pin position).
+# With the routed net's buffer kept, the seven went and the round ran on.
+set settled {}
+foreach net [$block getNets] { dict set settled [$net getName] 1 }
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_MARGIN_PCT) -cap_margin $::env(ECO_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -118,7 +125,7 @@ if {$repair_stopped} {
   global_route -end_incremental
   global_route -start_incremental
 }
-puts "buffer chains: [remove_buffer_chains 10] followers removed"
+puts "buffer chains: [remove_buffer_chains 10 $settled] followers removed"
 repair_timing -hold -hold_margin 0.05
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports {scan_in[*]}]
