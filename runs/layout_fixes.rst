@@ -141,5 +141,29 @@ same way:
      - the same stop at the buffer chains (line 121)
 
 Neither change was kept. The round's repair on the extracted parasitics ran whole (no RSZ-0074), so the
-error is not the one that run port_fixes_2 met. The next try is to find the net (the router's debug
-output, or the nets of the repair's changed cells checked against their routes before the removal).
+error is not the one that run port_fixes_2 met.
+
+Cause and fix
+-------------
+
+The round was run again on this run's 6_2_eco with the removal of buffer chains printing each
+follower with the pins and guides of its two nets before it goes (an experiment outside the flow,
+eight threads). The repair on placement's estimate had stacked seven sg13g2_buf_2 at one spot
+(rebuffer20137 to rebuffer20143, at (1776.455, 497.070) um) ahead of rebuffer18803, an
+sg13g2_buf_1 of an earlier stage whose output net (net18802, to an XNOR of the beam table's index
+logic) was routed and had six guides. The nets of the seven were new and had none. Removing the
+eight in one call stopped on GRT-0703 with the first seven gone and rebuffer20137 left. Removing them
+one per call took rebuffer18803 first, then six of the seven, and stopped on GRT-0703 at the
+last, rebuffer20137, whose output net was the one that the removal of rebuffer18803 had left::
+
+    diag: BATCH FAILED: GRT-0703
+    diag: after failure rebuffer20138 gone
+    diag: after failure rebuffer20137 present
+
+Removing a buffer joins the global routes of its two nets, so the removal after the repair on
+placement's estimate now takes only followers whose two nets are both new, made by that repair
+(commit 5a12fef). With that change the round on the same input removed seven followers, kept
+rebuffer18803, and ran through its global and detailed route and antenna repair (20 diodes) to its
+database. Why the router's route of that net lacked the pin was not traced in its source. The first
+removal of each round, after the repair on the extracted parasitics, is unchanged and has not met
+the error.
