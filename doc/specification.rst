@@ -628,7 +628,9 @@ banks' ADDR[3] inputs (21.5 of own wire) where the flow's check read 68 (run rec
 bank gaps and SRAM address diodes*). The placement stage therefore puts an ``sg13g2_antennanp``
 beside every SRAM address input that logic drives, 150 in all, fixed before global placement, and
 the route stages repair every other ratio to 15% under the limit. The floorplan check fails on an
-address input without a diode within 40 um on its net.
+address input without a diode within 40 um on its net. This does not yet hold every input on the GDS:
+in run record *Layout fixes 2* two write data inputs of one bank read 218.3 and 219.6, so the data
+inputs need diodes as well, for which revision A has no area left under 52%.
 
 .. list-table::
    :header-rows: 1

@@ -227,6 +227,17 @@ without fill, and the percentage is the utilization that scripts/utilization.tcl
      - 0 (A, detailed route)
      - 1.24 (49.3%, A, placement)
      - layout_fixes.rst
+   * - layout_fixes_2
+     - bank gaps and 150 address diodes, buffer-chain removal narrowed (commit 5a12fef): both
+       revisions to sign-off in one clean ``make -k -j2 signoff``; bank gaps clean, antenna deck
+       over on two nets in each revision, utilization over in both, views not renewed
+     - +0.291 (A), +0.291 (B)
+     - 0 (A, B)
+     - +0.056 (A), +0.060 (B)
+     - 0 (A), 0 (B)
+     - 0 (A, B)
+     - 1.32 (52.16%, A), 1.32 (56.27%, B)
+     - layout_fixes_2.rst
 
 Other records: ``model_miss_share.txt`` (reference model, miss share and mapping error of the example
 geometry, written by model/make_cases.py) and ``synthesis_lanes.rst`` (cell counts with four and two

@@ -205,14 +205,24 @@ runs the kit's antenna deck changed to count a driver or diode only from the met
 whole GDS (scripts/antenna_gds.sh). The floorplan check holds the pair gap and fails on an address input
 without its diode.
 
-Neither fix has been through `make signoff`, so no release carries them, and the released layouts of
-releases 1.0 to 1.2 break both rules. Run `layout_fixes` (runs/layout_fixes.rst) built revision A with a first
-form of the diodes (112, only the address inputs whose own wire exceeds 30) to its routed database, and its
-second ECO round then stopped on an error of the incremental global route (GRT-0703), which two attempts did
-not get past. On that routed database the kit's main and maximal decks find nothing at the three gaps, and the
-antenna deck found the ADDR[3] inputs of three banks at 217.1 to 221.9 against 200, which the diodes on every
-address input answer; that form has run through placement only (signoff/pending, rows `antenna_gds`,
-`drc_banks` and `eco_rounds`).
+No release carries the fixes yet, and the released layouts of releases 1.0 to 1.2 break both rules.
+Run `layout_fixes_2` (runs/layout_fixes_2.rst), one `make -k -j2 signoff` of commit 5a12fef from a clean
+checkout, built both revisions with the bank gaps and the 150 address diodes. Its ECO rounds ran through,
+since the buffer-chain removal after the repair on placement's estimate now leaves a follower on a routed
+net (the GRT-0703 stop of run `layout_fixes`, runs/layout_fixes.rst). The kit's main and maximal decks find
+nothing at the bank gaps of either revision, and no address input breaks the antenna limit. The run is not
+a release, for these misses (signoff/pending):
+
+- The antenna deck finds two write data inputs of pair 0's odd bank in revision A, A_DIN[4] at 219.6 and
+  A_DIN[8] at 218.3 against 200, both without a diode. In revision B those two pass, and A_DIN[18] of pair 0's even bank
+  (202.6) and a NOR2 input in pair 0's channel (200.1) break it, so the nets that fail move with each route.
+- Revision A's cells take 52.16% against 52% and revision B's 56.27% against 56% (own check; release
+  1.2: 51.96% and 55.97%). The 150 diodes take 816.5 um2 of the about 5,000 um2 added in revision A, and
+  a diode on every SRAM input would add more.
+- Sign-off's `parasitics` reads island 41's tie-low net (spare_41_low_0) as partly extracted in revision A,
+  although `routing` and `lvs` pass.
+- Both revisions' views are release 1.2's, so sign-off's `rebuilt` fails until a release commits new ones.
+  Revision B is otherwise open only on the pin-order 'tool:' row.
 
 ## Targets and results
 
