@@ -10,6 +10,9 @@ run layout_fixes' stop called for. Both revisions reached their final databases 
 not a release: revision A misses the 52% utilization and the antenna deck on the GDS, and sign-off's
 ``parasitics`` fails on one spare net (below).
 
+The final databases are pictured in runs/layout_fixes_2.png (revision A) and
+runs/layout_fixes_2_strip.png (revision B).
+
 Stages
 ------
 
